@@ -1,0 +1,20 @@
+# Tool commands for the make flow
+
+# simulator, four-state, compiles and runs at once
+SIM ?= poppy sim
+SIM_FLAGS ?= --seed 1
+
+# simulator in two-state compiled mode, with Verilator's options
+SIM_COMPILED ?= poppy verilate
+
+# synthesis
+SYNTH ?= gatesyn
+SYNTH_THREADS ?= 8
+
+# placement and routing, OpenROAD command language
+PNR ?= laypnr
+PNR_FLAGS ?= -exit -no_init
+PNR_THREADS ?= 8
+
+# equivalence
+EQUIV ?= eqcheck
