@@ -1,0 +1,43 @@
+# Bank partition sign-off
+include = "signoff/rob_bank.limits.toml"
+design = "designs/rob_bank.json"
+
+[files]
+synth = "build/rob_bank/1_synth.v"
+def = "build/rob_bank/final.def"
+gds = "build/rob_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_bank_shift.sdc"]
+
+# Port budgets at the bank pins, derived in the design plan: the engine keeps 400 ps of each
+# cycle for the wire between its spine register and the bank's pin register.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched into chains after floorplan and global placement"

@@ -1,0 +1,54 @@
+# Engine level sign-off
+include = "signoff/rob_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rob_engine/1_synth.v"
+def = "build/rob_engine/final.def"
+gds = "build/rob_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_engine_shift.sdc"]
+
+# Scan ports are idle in functional mode; the tester's own budget holds in shift mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.192]
+output_ns = [0.0, 0.192]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "rob_bank"
+lef = "build/rob_bank/views/rob_bank.lef"
+gds = "build/rob_bank/final.gds"
+lib = { slow = "build/rob_bank/views/rob_bank_slow.lib", fast = "build/rob_bank/views/rob_bank_fast.lib", typical = "build/rob_bank/views/rob_bank_typical.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axil_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and enters its domain through a two-stage synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched into chains after floorplan and global placement"
