@@ -18,3 +18,6 @@ PNR_THREADS ?= 8
 
 # equivalence
 EQUIV ?= eqcheck
+
+# run a file list in the four-state simulator: $(call sim_run,FILE_LIST,TOP,PLUSARGS)
+sim_run = $(SIM) $(SIM_FLAGS) -f $(1) --top $(2) $(3)
