@@ -27,7 +27,7 @@ Clocks and resets
      - in
      - AXI4-Lite domain reset, active low, asynchronous at the pin.
 
-Both edges of each reset are synchronized to its own clock by two flip-flops. The reset takes effect at the second rising edge of the domain's clock after the pin falls, and ends at the second rising edge after the pin rises. Hold each reset low for at least four cycles of its clock. While a domain is in reset every ready, valid, credit and link-up output of that domain is 0, so no port accepts a transfer. A transfer whose handshake completed before the reset took effect is processed normally.
+Both edges of each reset are synchronized to its own clock by two flip-flops. The reset takes effect at the second rising edge of the domain's clock after the pin falls, and ends at the second rising edge after the pin rises. Hold each reset low for at least four cycles of its clock. While a domain is in reset every ready, valid, credit and link-up output of that domain is 0, so no port accepts a transfer. A transfer whose handshake completed before the reset took effect is processed as usual until the reset takes effect, and then meets the same fate as every other state of the domain (see Resets of one domain).
 
 Ingress
 -------
@@ -255,9 +255,9 @@ Resets of one domain
 
 A reset of the core domain alone empties the engine: held beats, results, queued hole reports, egress credits, ``SEEN_SEQ`` and the counters are lost, and both link-up outputs fall. The registers keep their values. At the end of the reset the core copy is loaded from the registers, so an engine that was enabled starts again at ``BASE_SEQ`` without any register access. A retransmit request that was presented and not yet transferred is withdrawn.
 
-A reset of the AXI domain alone returns the AXI port to idle. A transaction in progress is lost, as the master is reset with it. At the end of the reset the registers load back from the core copy, so software reads the configuration in use, and traffic continues unchanged.
+A reset of the AXI domain alone returns the AXI port to idle. A transaction in progress is lost, as the master is reset with it, and so is a register write that was not applied, because the registers reload from the core copy. At the end of the reset the registers load back from the core copy, so software reads the configuration in use, and traffic continues unchanged.
 
-An access that starts in the first cycle after a reset ends is accepted once the domain's logic has left reset, at most two cycles of its clock later.
+An access that starts in the first cycle after a reset pin rises is accepted once the domain's logic has left reset, at the second rising edge of the domain's clock after the pin rose or later.
 
 Test
 ----

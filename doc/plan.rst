@@ -1,6 +1,157 @@
 Bangweulu-ROB design plan
 =========================
 
+Bangweulu-ROB collects the packets that up to eight contributors send for one reduction group, puts them back in order and sums them. Four ingress ports each deliver one 256-bit beat per cycle. A 4-to-8 crossbar at the centre of the engine writes every beat into bank ``sequence mod 8``, where it waits in SRAM until every contributor of its sequence has arrived. The bank then adds the sequence in ascending contributor order in FP32, rounds the sum to BF16 and keeps the result until the egress sequencer sends it to the replication stage, strictly in sequence order. A sequence that is still incomplete when its timer expires is reported to the retransmit generator, which asks the contributors to send it again.
+
+The engine is built in ASAP7 for 1.5625 GHz (640 ps) at SS, 0.63 V, 100 C. It has two levels, the engine ``rob_engine`` and eight copies of one hardened partition, ``rob_bank``. What you see at the ports and registers is specified in Bangweulu-ROB interface. This plan describes how the engine is built, where it is placed and how its sizes and margins follow. Every fix of the Bangweulu-ROB design review is written into it.
+
+Units and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level and place
+     - Function
+     - Cells (estimate)
+   * - ``rob_ingress``
+     - engine, west end of the spine
+     - port registers, request and credit registers, link state
+     - 2,500
+   * - ``rob_alloc``
+     - engine, spine centre
+     - one matching of ports to banks per cycle, credit issue
+     - 2,000
+   * - ``rob_xbar``
+     - engine, spine centre
+     - centre register per port, multiplexer and output register per bank
+     - 11,000
+   * - ``rob_spine_pipe``
+     - engine, along the spine
+     - return bus taps, pull, status and configuration pipelines
+     - 6,000
+   * - ``rob_egress``
+     - engine, east end
+     - sequencer, pulls, egress credit counter, egress port register
+     - 2,000
+   * - ``rob_rtx``
+     - engine, east end
+     - hole report queue, 64-bit request generator
+     - 2,000
+   * - ``rob_csr``
+     - engine, north-east strip
+     - AXI4-Lite slave and registers in ``clk_axil``, configuration copy and status in ``clk_core``
+     - 2,000
+   * - clocking, resets, scan
+     - engine
+     - reset synchronizers, clock gates, test control
+     - 1,000
+   * - ``rob_bank``
+     - partition, 8 copies
+     - window, SRAM, reduction lanes, result FIFO
+     - 37,000 each
+
+A bank contains ``rob_bank_write`` (input register, window check, beat masks, SRAM write), ``rob_window`` (completion, timers, hole reports), eight ``rob_sram`` wrappers around ``fakeram_256x128``, ``rob_readahead`` (an 8-beat buffer in front of the lanes), ``LANES`` copies of ``rob_lane`` (FP32 adder and accumulators), BF16 rounding and ``rob_bank_out`` (16-beat result FIFO and pull port). Its registers set its area, so they are counted here at 16 lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank register group
+     - Flip-flops
+   * - input register (beat, descriptor, valid)
+     - 297
+   * - shared write data and pair addresses
+     - 296
+   * - read data after the pair multiplexer
+     - 256
+   * - read-ahead buffer
+     - 2,048
+   * - lane pipelines
+     - about 1,900
+   * - accumulators (64 FP32)
+     - 2,048
+   * - result FIFO (16 beats)
+     - 4,096
+   * - beat masks (64 slots of 16 bits)
+     - 1,024
+   * - timers and control
+     - about 700
+   * - total
+     - about 12,700
+
+The engine totals 8 x 37,000 + 28,500 = 324,500 synthesized cells at 16 lanes. How ``LANES`` is set from the first synthesis is described under `Cell count`_.
+
+Beats, slots and SRAM
+---------------------
+
+A descriptor is ``{contributor[7:0], sequence[27:0], beat[3:0]}``. The window holds the 64 sequences from ``B``, the next sequence to leave on egress. Sequence ``q`` belongs to bank ``q mod 8`` and lives in that bank's window row ``(q >> 3) mod 8``. A row has one slot for each of the eight possible contributors, so a bank holds 64 slots of 16 beats.
+
+Each bank has four SRAM pairs. A pair holds one 256-bit beat in two ``fakeram_256x128`` macros, the low 128 bits in one and the high 128 bits in the other. Beat ``b`` of the slot of contributor ``c`` in row ``r`` is stored in pair ``b[1:0]`` at address ``{c[2:0], r[2:0], b[3:2]}``. The 1,024 beats of a bank fill its 4 pairs of 256 words exactly. Each macro does one read or one write per cycle.
+
+Every slot has a 16-bit mask of the beats written into it, cleared when its row is freed. A slot is complete when all 16 bits are set, and a sequence is complete when the slots of contributors 0 to ``N-1`` are complete. Beats of one packet may therefore arrive in any order, interleaved with other packets and on any port. A packet cut at the window edge stays incomplete until it is sent again.
+
+The ``fakeram_256x128`` Liberty is a typical-only view (218 ps clock to output, 50 ps setup and hold). Every SRAM timing figure in this plan rests on it, so it is an estimate and carries a 10% derate.
+
+Ingress and crossbar
+--------------------
+
+The ingress credits are issued per bank and bound to one cycle. Each port reports on ``ing_req`` how many beats it holds for each bank beyond the credits it has received. The interface defines the cycle in which a credit leaves that count, and the allocator at the centre subtracts exactly the credits that the report cannot show yet. In every cycle it issues at most one credit per port and at most one per bank, round robin, and the port presents the beat exactly two cycles after the credit. No two beats therefore target one bank in one cycle, the crossbar holds no buffers and every accepted beat takes the same pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+     - Work before the edge
+   * - 0
+     - ingress port register
+     - west edge, within the spine
+     - none
+   * - 1
+     - centre register
+     - spine centre
+     - wire of about 430 um
+   * - 2
+     - crossbar output register
+     - spine centre
+     - 4-to-1 selection for each bank
+   * - 3
+     - bank input register
+     - bank pin edge
+     - wire of up to about 400 um
+   * - 4
+     - SRAM write register
+     - beside the SRAM pairs
+     - window check, beat mask, pair and address
+   * - 5
+     - SRAM write
+     - macro pair
+     - none
+
+Every bank has the same register count on this path, so no bank needs extra stages, and a beat is written 5 cycles after its ingress port register whatever its bank. A beat that arrives without a credit for its cycle, or for another bank than its credit names, is dropped and counted.
+
+``ing_link_up`` rises only after the enabled configuration has reached every bank and falls when a core reset takes effect. No credit outlives a reset, because each is bound to one cycle, and the sender discards its credits and counts when the link falls.
+
+Reduction
+---------
+
+A complete sequence joins the bank's reduce queue in sequence order. The lanes take it in groups of four beats. For each group they take the contributors in ascending order, and within a contributor the four beats. Each lane takes one BF16 element per cycle, so a bank drains ``LANES/16`` contributor beats per cycle. The accumulator of an element starts as the exact FP32 value of contributor 0 and adds every further contributor with an IEEE 754 binary32 addition, rounded to nearest even with subnormals kept. After the last contributor the sum is rounded to BF16, with the rounding rules of the interface.
+
+An accumulator is written again only every four beats (every eight at 8 lanes), so the adder may take up to four pipeline stages without changing the order of additions. ``N`` is taken once when the engine is enabled and changes only through a core reset, so every sequence is summed with the same group size.
+
+Ingress writes have absolute priority on their pair, because their latency is fixed. An ingress write takes at most one pair per cycle, so the read-ahead buffer always finds a free pair among the other three. It fetches any of the next eight beats in lane order whose pair is free, and the lanes consume them in the fixed order. The SRAM output passes the pair multiplexer and is registered next to the macros, so the read fits one cycle.
+
+Egress, timeouts and retransmit
+-------------------------------
+
+Results go from the rounding stage into the bank's 16-beat result FIFO and never back to SRAM. A bank raises ``result_ready`` when a whole result of its oldest reduced sequence is held. The sequencer sends at most one pull per cycle, to bank ``B mod 8`` for sequence ``B``, and only while it holds an egress credit, which the pull takes. The pull path is padded to the farthest bank, and the return from the bank output register to the egress port register takes four cycles for every bank. A pull therefore returns its beat a fixed number of cycles later whatever the bank, and beats of two banks never meet on the shared return bus. After beat 15 of sequence ``B`` the bank frees the row and ``B`` advances.
+
+Egress credits come from the replication stage, one per beat. A credit is held from its pull until the replication stage returns it, about twelve cycles, so the replication stage must be able to grant at least 16 credits for one beat per cycle. After a core reset the engine holds no credits. When ``egr_link_up`` rises, the replication stage grants one credit for each free entry, and an occupied entry gives its credit when it drains, so credits are never granted twice.
+
+The engine keeps ``SEEN_SEQ``, the highest sequence presented with a credit on any port, and sends it to every bank. The timer of a sequence runs only while the sequence is in the window and at or below ``SEEN_SEQ``, so an idle engine never asks for packets that no contributor has sent. When a running timer reaches ``TIMEOUT`` ticks and the sequence is still incomplete, the bank queues a hole report (sequence and missing-contributor bitmap) and restarts the timer. A sequence dropped whole beyond the window during a loss starts its timer as soon as it enters the window, because the contributors have already passed it. It is therefore reported one timeout after it enters, not when it becomes ``B``. When the report queue is full, an expired sequence waits for room. ``rob_rtx`` sends each report as one 64-bit request on the valid and ready port.
+
 Bank partition ports
 --------------------
 
@@ -89,3 +240,382 @@ Every input is registered at the bank's pin edge before any logic, and every out
 - A ``hole_pull`` in cycle ``t`` gives ``hole_valid`` in cycle ``t+2``, high with a report when one was pending. The report is then consumed.
 - When ``cfg_enable`` is first seen high, the bank opens its window at ``base = cfg_base_seq + ((bank_id - cfg_base_seq) mod 8)``, the first sequence at or after ``BASE_SEQ`` that belongs to it, and takes ``N`` from ``cfg_group_size``.
 - After the 16th pull of a result the bank frees that row. The row then holds the sequence 64 above, with all beat masks clear and its timer stopped.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 640 ps
+     - everything except the AXI4-Lite port and its registers
+   * - ``clk_axil``
+     - 1,280 ps
+     - AXI4-Lite port and registers
+
+``clk_axil`` is ``clk_core`` divided by two in the chip's clock controller. It arrives on its own port with rising edges aligned to ``clk_core``, and the two are timed as one synchronous pair. No domain is asynchronous. The two clock ports may differ by up to 10 ps at the engine's pins, so the constraints add 10 ps to the uncertainty of every path between the two clocks (29 ps for setup, 18 ps for hold).
+
+Each domain has its own reset, active low and asynchronous at the pin. Both edges of each reset pass a two-flip-flop synchronizer (``rob_reset_sync``), so a reset takes effect and ends on clock edges. Registers behind it use synchronous reset, because ASAP7's scan flip-flops have no asynchronous one. Every ready, valid, credit and link-up output is a register cleared by its domain's synchronized reset. These outputs therefore fall on the clock edge at which the reset takes effect, on timed paths, and need no timing exception. A reset pin reaches only the first stage of its synchronizer, which the constraints bound by one core period. In ``test_mode`` the synchronizer passes the pin, so that capture can reset the design. Clock-gate enables are forced on while their domain is in reset, so gated registers take their reset value.
+
+The configuration registers live in ``clk_axil``. The datapath uses a copy in ``clk_core``, which loads at the end of every core reset and when software writes ``APPLY``. ``ENABLE``, ``GROUP_SIZE`` and ``BASE_SEQ`` are copied only while the copy of ``ENABLE`` is 0, so once the engine is enabled, ``N`` and ``BASE_SEQ`` change only through a core reset. The enabled configuration travels to every bank along the configuration pipeline. The banks open their rows, and ``ing_link_up`` rises, only after it has reached all eight. ``TIMEOUT`` is copied on every ``APPLY``.
+
+A reset of the AXI domain alone returns the AXI port to idle. At its end the registers load back from the core copy, so software reads the configuration in use and traffic continues unchanged. A reset of the core domain alone empties the engine, drops both link-up outputs, keeps the registers and starts again at ``BASE_SEQ``. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_en``, ``test_mode``
+   * - ``func``
+     - both at speed
+     - 0, 0
+   * - ``shift``
+     - both at 10 ns
+     - 1, 1
+
+Full scan uses ASAP7 scan flip-flops in 40 chains. Each bank has four, the engine has seven in ``clk_core`` and one in ``clk_axil``, and no chain crosses a clock domain. Clock gates (``ICGx1`` behind ``rob_clock_gate``) take ``scan_en`` on their test enable. The interface gives the chain numbering.
+
+Floorplan
+---------
+
+The engine is about twice as wide as tall. The banks stand in two rows of four along an east-west spine that holds the engine's own logic, with the crossbar at its centre. All eight banks share one outline. The north row (B0 to B3, west to east) is mirrored about the horizontal axis and the south row (B4 to B7) is not, so that every bank's pins face the spine.
+
+Bank outline
+~~~~~~~~~~~~
+
+You size a bank from its registers, which are counted at scan-flop area, and its macros. The other cells are taken at a mean of 0.10 um2, which lies between the small gates of the library (INVx1 0.044 um2, NAND2xp5 0.058 um2) and the adder and multiplexer cells (AO22x1 0.131 um2, FAx1 0.204 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Area
+   * - flip-flops
+     - 12,700 x 0.3645 um2 (SDFHx1, 1.350 x 0.270 um)
+     - 4,629 um2
+   * - other cells
+     - (37,000 - 12,700) x 0.10 um2
+     - 2,430 um2
+   * - tap cells
+     - about 10 per row x 600 rows x 0.029 um2
+     - 175 um2
+   * - SRAM macros
+     - 8 x 16.72 x 84.0 um
+     - 11,236 um2
+   * - total
+     -
+     - 18,470 um2
+   * - core at 63%
+     - 18,470 / 0.63
+     - 29,320 um2
+
+A mean of 0.08 or 0.12 um2 for the other cells moves the core to 28,550 or 30,090 um2. The first estimate of 180 x 160 um (28,800 um2) would sit at 64.1%. The bank outline is therefore set to 181.44 x 162.00 um, which is 3,360 placement sites of 0.054 um and 600 rows of 0.270 um, or 29,393 um2 at an estimated 62.8%. The row count is even, so a mirrored bank presents the same rail order at both edges. The width is also a whole number of M5 tracks (3,780 of 0.048 um) for the pins on the spine edge. The utilization as placed comes from the trial placement of the bank, recorded in the runs table.
+
+Inside a bank the eight SRAMs stand in one row along the edge away from the spine. Each ``fakeram_256x128`` has its pins on one long edge, on M4, so the macros are paired with their pin edges facing a shared channel of 5 um that holds no cells. Four pairs of 38.44 um take 153.76 um of the width and leave a column of 27.68 um at one end, wide enough that its rows get tap cells. The band of 78 um between the SRAM row and the pin edge holds the lanes, accumulators, read-ahead buffer and result FIFO. The 63% counts the macros, so the cells cover only about 44% of the 16,480 um2 left to them. The macros block M1 to M4 only. The shared write data runs along the SRAM row on M6 above the macros, and the read data leaves each pin channel for the band on M5.
+
+Die
+~~~
+
+The die is derived from the bank outline, the channels, the spine and the keep-out. Channels between banks are 5.022 um (93 sites).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - north row, B0 to B3
+     - 4 x 181.44 + 3 x 5.022
+     - 740.83 um
+   * - south row, B4 to B6
+     - 3 x 181.44 + 2 x 5.022
+     - 554.36 um
+   * - width ``W``
+     - keep-out west edge ``2W/3 - 22.5`` at least 554.36 + 5.022
+     - ``W`` at least 872.83, set to 872.856 um (16,164 sites)
+   * - keep-out
+     - centre at ``W/3`` = 290.95 um from the east corner
+     - x 559.40 to 604.40, y 0 to 45
+   * - B7
+     - one channel east of the keep-out
+     - x 609.44 to 790.88
+   * - height ``H``
+     - south row, spine and north row, 162.0 + 113.4 + 162.0
+     - 437.4 um (1,620 rows)
+   * - aspect
+     - 872.856 / 437.4
+     - 2.0
+
+The south row sets the width, because B4 to B6 and the keep-out must fit west of B7. The north row therefore ends 132 um short of the east edge. This north-east strip (x 745.85 to 872.86, 127.0 x 162 um) holds ``rob_csr`` under the AXI4-Lite pins. The strip beyond B7 (82 x 162 um) takes the overflow of ``rob_egress`` and ``rob_rtx`` from the east end of the spine. The gap between B6 and B7 (55.08 um) is the one place where two banks stand more than 10 um apart, because it holds the keep-out. The first estimate of 862 x 431 um came from banks of 180 x 160 um, 2.2 um between B6 and the keep-out and a spine of 111 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Origin x, y (um)
+     - Orientation
+   * - B0, B1, B2, B3
+     - 0, 186.462, 372.924, 559.386 at y 275.4
+     - mirrored about the horizontal axis
+   * - B4, B5, B6
+     - 0, 186.462, 372.924 at y 0
+     - as drawn
+   * - B7
+     - 609.444 at y 0
+     - as drawn
+
+Spine
+~~~~~
+
+The spine is as tall as its busiest cut needs. Just west of the centre it carries about 2,900 horizontal wires: 1,320 of ingress, 1,190 to the four west banks (4 x 297), 300 of return bus, pulls and status, and 90 of configuration and hole reports. They run on the horizontal layers M2, M4 and M6. M7, the engine's only layer over the banks, runs north and south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Tracks per um
+   * - M2
+     - 0.036 um
+     - 27.8
+   * - M4
+     - 0.048 um
+     - 20.8
+   * - M6
+     - 0.064 um
+     - 15.6
+   * - total
+     -
+     - 64.2
+
+The wires are given 40% of these tracks, because M2 also serves the pin access and rails of the spine's own cells, M6 carries the spine's power straps, and the crossbar's multiplexers need local tracks. The cut then needs 2,900 / (64.2 x 0.40) = 113 um, set to 113.4 um (420 rows). The first estimate of 111 um stands for 41% of the tracks. The congestion as routed comes from the global route of the engine level, recorded in the runs table.
+
+Keep-out
+~~~~~~~~
+
+The die's thermal and process monitor takes 45 x 45 um on the south edge, with its centre a third of the width in from the east corner (x 559.40 to 604.40, y 0 to 45). No cells of the engine go there, and no metal of the engine crosses it except M7 signals. The M8 and M9 straps stop at its edges, and B6 and B7 are fed from the straps around it.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layers
+   * - ingress
+     - 1,317
+     - west, within the spine (y 162.0 to 275.4)
+     - M4 and M6
+   * - egress and retransmit
+     - 365
+     - east, within the spine
+     - M4 and M6
+   * - AXI4-Lite
+     - 112
+     - north, over the north-east strip
+     - M5
+   * - clocks, resets, scan, test
+     - 86
+     - north, at the centre line
+     - M7
+   * - bank ports
+     - 688 for each bank
+     - the bank's spine edge, clock pin at its middle
+     - M5
+
+The west edge of the spine has 2,362 M4 and 1,771 M6 tracks, so the ingress pins fit on every other track of each layer. The clock, reset and scan pins sit above B2 and reach the spine on M7. Partitions route M1 to M6, the engine up to M7, and M8 and M9 carry power only.
+
+Power grid
+~~~~~~~~~~
+
+A bank has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The engine's own rows get the same rails and straps. The engine has M8 and M9 straps over the whole die and reaches the bank straps through M7. Bumps are taken as one VDD and one VSS pad of 16 um in every 50 x 50 um square on M9, which gives 17 x 8 = 136 sites of each over the die, less any over the keep-out.
+
+The specification allows a static IR drop of 3% per rail. In a hierarchy the drops of the two levels add, so the budget is shared out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Share
+     - At 0.63 V
+   * - engine
+     - bumps to the bank supply pins
+     - 2%
+     - 12.6 mV
+   * - bank
+     - supply pins to the cells and macros
+     - 1%
+     - 6.3 mV
+   * - total
+     -
+     - 3%
+     - 18.9 mV
+
+The specification assumes 3 mW for each payload SRAM. The ``fakeram_256x128`` Liberty already gives more, from 1.345 pJ on each clock edge and 128.9 uW of leakage: 2 x 1.345 pJ x 1.5625 GHz + 0.13 mW = 4.33 mW. The grid is sized for 4.33 mW, which is the harder case, and no SRAM power is added on top of the Liberty's in sign-off. At 0.63 V a macro draws 6.9 mA, the eight of a bank 55 mA (38 mA at 3 mW), and the 64 of the engine 440 mA, or about 3.2 mA per VDD bump before any logic. The logic power comes from the sustained workload's activity, and the drop at each level from sign-off IR drop at both levels, recorded in the runs table.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters at the north edge on the centre line and reaches the spine centre on M7. The engine tree starts there and reaches the eight bank clock pins and the engine's register groups (ingress at the west end, crossbar at the centre, taps along the spine, egress and retransmit at the east end). Each bank's own tree is balanced to one insertion delay, and the engine tree matches it at its own port registers. Registers on port paths lie within 30 ps of their mean arrival at every corner, at both levels. ``clk_axil`` has its own tree to the north-east strip, balanced to ``clk_core`` at the registers that cross between the two. Clock slew at the typical corner is held to 60 ps. The insertion delay and skew as built come from placed timing of both levels, recorded in the runs table.
+
+Timing budget
+-------------
+
+One cycle
+~~~~~~~~~
+
+A stage is budgeted against what a 640 ps cycle leaves for logic and wire at SS. The SS Liberty of SDFHx1 gives 92 to 94 ps from clock to output at 30 ps of clock slew and 2 fF, and 103 to 106 ps at 40 ps and 2.9 fF. Its setup is 33 to 41 ps for data slews of 40 to 80 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 640
+   * - SDFHx1 clock to output
+     - -94
+   * - SDFHx1 setup
+     - -38
+   * - setup uncertainty
+     - -19
+   * - clock OCV (5% of about 370 ps of unshared clock path on each side)
+     - -37
+   * - left
+     - 452
+   * - after the 5% data derate (452 / 1.05)
+     - 430
+
+Derating the clock to output as well leaves 426 ps. A long spine leg carries no logic and is repeated on M6 with strong buffers, at about 45 ps per 100 um with the platform's wire RC, so 430 um takes about 195 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Path
+     - Estimate
+     - Margin
+   * - edge 0 to 1
+     - ingress port register to centre register, 430 um, no logic
+     - 215 ps (195 wire, 20 first driver)
+     - 215 ps
+   * - edge 1 to 2
+     - centre register to crossbar output register, 4-to-1 selection for each bank, about 150 um of local wire
+     - 180 ps
+     - 250 ps
+   * - edge 2 to 3
+     - crossbar output register to bank input register, 346 um along the spine to B0 or B4 and 57 um across it
+     - 230 ps (180 wire, 20 driver, 30 inside the bank)
+     - 200 ps
+   * - edge 3 to 4
+     - bank input register to SRAM write register, 28-bit window compare, one of 1,024 mask bits, pair and address
+     - 300 ps
+     - 130 ps
+   * - edge 4 to 5
+     - SRAM write register to four pairs across 154 um, SRAM setup 50 ps x 1.1 in place of 38 ps
+     - 130 ps (110 wire, 17 extra setup)
+     - 300 ps
+   * - SRAM read
+     - clock to output 218 ps x 1.1 = 240 ps in place of 94 ps, then 145 um of wire and the pair multiplexer into the read register
+     - 450 ps of 640 (240 + 68 + 47, then 38 + 19 + 37)
+     - 190 ps
+   * - lane adder
+     - one of three FP32 adder stages inside the four-cycle accumulator loop
+     - 200 to 250 ps
+     - 180 to 230 ps
+   * - allocator
+     - request counts less credits in flight, round robin for each bank and each port
+     - 300 ps
+     - 130 ps
+   * - spine legs
+     - pull, return bus, status and configuration, at most 430 um and one merge gate at a return-bus tap
+     - 240 ps
+     - 190 ps
+
+Each estimate is a sum of gate and wire delays by hand, and every SRAM figure rests on the typical-only view. Hold is checked at FF with 8 ps of uncertainty (18 ps between the two clocks). The slack of each stage as placed comes from placed timing of both levels, recorded in the runs table.
+
+Bank port budgets
+~~~~~~~~~~~~~~~~~
+
+Every bank input is driven from an engine register in the spine, and every bank output is captured by one. The worst input is the beat from the crossbar output register at the centre to B0 or B4. The worst output leg is from a bank pin to its tap register in the spine, at most 150 um. The budgets count from the mean clock arrival at the port registers, which the engine tree matches at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank pins
+     - Budget
+     - Engine side, worst
+     - Bank side, worst
+   * - inputs, maximum delay
+     - 400 ps
+     - 94 + 180 + 20 = 294 ps, 309 derated, 328 with half the OCV, 72 ps margin
+     - 240 ps left, needs 42 (pin to register) + 38 + 19 + 19 = 118 ps, 122 ps margin
+   * - outputs, maximum delay
+     - 400 ps
+     - 68 (150 um) + 25 (merge gate) derated to 98, + 38 + 19 + 19 = 174 ps, 226 ps margin
+     - 240 ps left, needs 99 (clock to output) + 42 (register to pin) + 19 = 160 ps, 80 ps margin
+   * - inputs and outputs, minimum delay
+     - 0 ps
+     - hold is fixed on each side
+     -
+
+These are the budgets of the bank's own constraints and of ``signoff/rob_bank.toml``. The budgets of the engine's ports are the specification's, and the integration notes list them.
+
+Cell count
+----------
+
+The plan gives 8 x 37,000 + 28,500 = 324,500 synthesized cells at 16 lanes. ``LANES`` is the sizing parameter, 16 planned and 8 to 16 accepted. It must divide the 16 elements of a beat, so only 8 and 16 are possible. It is a constant of ``rob_pkg``, because the bank is instantiated without parameter overrides. At 16 lanes a bank drains one beat per cycle, so the engine empties a window after a retransmission at twice the ingress rate. At 8 lanes it only keeps pace.
+
+The first synthesis counts the bank at both values and the engine level once. ``LANES`` is then set to the value whose total as placed over both levels comes nearest 320,000 cells. The count as placed includes the buffers, clock tree and hold cells that the flow adds, and leaves out taps and fillers, which carry no function. Each level's locked ``cells`` (74,000 and 57,000) is twice its own estimate and only guards synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Estimate
+     - Measured
+   * - bank, synthesized, 16 lanes
+     - 37,000
+     - first synthesis, runs table
+   * - bank, synthesized, 8 lanes
+     -
+     - first synthesis, runs table
+   * - engine level, synthesized
+     - 28,500
+     - first synthesis, runs table
+   * - both levels, as placed
+     - 320,000 (target)
+     - trial placement, runs table
+
+Sign-off names
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Names
+   * - levels
+     - ``rob_engine``, ``rob_bank``
+   * - configurations
+     - ``signoff/rob_engine.toml``, ``signoff/rob_bank.toml``
+   * - modes
+     - ``func``, ``shift``
+   * - clocks
+     - ``clk_core``, ``clk_axil``
+   * - port prefixes
+     - ``ing_``, ``egr_``, ``rtx_``, ``s_axil_``, ``scan_``
+   * - workload figure
+     - ``FIGURE ingress_rate_pct``, accepted ingress beats as a share of four per cycle, at least 99
+
+The project's own scripts measure what sign-off does not: utilization, channel widths, the keep-out, the SLVT share (at most 28% of cells), pin sides, bank orientation, scan chains, the fixed latencies, port register skew, insertion delay, the cells as placed over both levels and flat timing across both levels.

@@ -1,0 +1,116 @@
+Bangweulu-ROB design review
+===========================
+
+The design plan was checked against the specification before design work began, by working concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across the partition boundary and the corners, the clock and power plans, and the hazards of the design itself. Every row below is a case that failed on the plan as it then stood. The fix is written into Bangweulu-ROB design plan and, where it changes what you see at the ports, into Bangweulu-ROB interface.
+
+The last column names the testbench run or layout run that covers the case. Its result is the one recorded in the runs table, and a case counts as closed only when that run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 40 7 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - ``B`` = 1000. Beats 0 to 5 of contributor 2 for sequence 1064 arrive while 1064 is outside the window and are dropped. Sequence 1000 leaves, its row is freed, and beats 6 to 15 complete the slot on top of six stale beats of 1000. A wrong sum is sent and no hole is reported.
+     - high
+     - A 16-bit mask of written beats per slot, cleared when the row is freed. A slot is complete only with all 16 bits set.
+     - ``edges`` (a packet for ``B+64`` across the row free), bank pipeline model (``make model``)
+   * - 2
+     - A core reset alone on an idle engine. The sender keeps its old ingress credits while the engine issues new ones, the replication stage still counts its credits as held by the engine, and ``B`` restarts at its reset value while the contributors are near sequence 1,000,000.
+     - high
+     - Ingress credits bound to one cycle, both link-up outputs low in reset, egress credits granted again on link-up, ``B`` restarted from ``BASE_SEQ``.
+     - ``core_reset``
+   * - 3
+     - With two credits per crosspoint and a seven-cycle credit loop, beats wait in crosspoint buffers. Up to 10 cycles pass from the ingress port register to the SRAM write, against the fixed 5.
+     - high
+     - Credits per bank, bound to one cycle, issued centrally with at most one per port and one per bank each cycle. The crossbar holds no buffers.
+     - assertion in every run that each accepted beat is written 5 cycles after its ingress port register, ``workload`` (``ingress_rate_pct`` at least 99)
+   * - 4
+     - Four ports interleaved into one bank write pairs 0, 0, 0, 0, 1, 1, 1, 1. Lanes that read pairs in fixed order get 0.25 beat per cycle. At 8 lanes the mean over all phases is 0.45 against the 0.5 needed.
+     - high
+     - An 8-beat read-ahead buffer that fetches any pending beat whose pair is free and feeds the lanes in fixed order.
+     - ``onebank`` (bank drain rate against ``LANES/16``)
+   * - 5
+     - At ``N`` = 4 egress needs one beat per cycle. The pull, pop, refill from SRAM and count return take 10 cycles against 8 FIFO entries, so 16 beats take 18 cycles and ingress is capped near 90%.
+     - high
+     - Results go from rounding straight into a 16-beat result FIFO. A bank reports a whole result ready, and pulls never wait for a refill.
+     - ``workload`` (``N`` = 4, egress at one beat per cycle)
+   * - 6
+     - The last pull to B2, two stages away, and the first pull to B3, one stage away, one cycle later load both bank output registers on the same edge. Two beats meet on the return bus.
+     - high
+     - The pull path is padded to the farthest bank, so pull-to-egress latency is equal for every bank.
+     - assertion in every run that at most one bank drives the return bus, ``workload`` (all eight banks back to back)
+   * - 7
+     - A pull holds its egress credit about seven cycles before the beat leaves and three more until the credit returns. With 8 credits egress runs at 0.8 beat per cycle.
+     - medium
+     - The egress interface requires at least 16 credits.
+     - ``workload`` (replication model granting exactly 16)
+   * - 8
+     - ``N`` = 8 at line rate, one packet lost. About 180 later sequences are dropped whole beyond the window, and each is reported only when it becomes ``B``, so recovery takes about 0.9 ms.
+     - high
+     - A sequence's timer starts when it is in the window, so every such sequence is reported one timeout after it enters (see also 18).
+     - ``loss``
+   * - 9
+     - ``N`` = 6 applied, then an AXI reset alone returns the registers to their reset values while the core keeps 6. A later ``APPLY`` of another field loads ``N`` = 4.
+     - medium
+     - Registers load back from the core copy at the end of an AXI reset. ``N`` changes only through a core reset (see 15).
+     - ``axil_reset`` (every register read and one field applied after the reset), ``config``
+   * - 10
+     - ``rst_axil_n`` falls before an edge at which ``s_axil_awvalid`` and ``s_axil_awready`` are high. The master completes the write and the engine loses it. Registers behind a clock gate whose enable was low at power-up stay unknown through reset.
+     - medium
+     - Outputs are registers cleared by the synchronized reset, so a handshake before the reset takes effect is taken normally (see 17). Clock-gate enables are forced on in reset.
+     - ``reset_handshake``, four-state simulation (no control output unknown after reset)
+   * - 11
+     - A bank of 172 x 143 um cannot reach 63%. Its named registers alone are 6,481 scan flip-flops (2,362 um2), and the other cells would have to average 0.067 um2.
+     - high
+     - The bank is sized from its register count at scan-flop area and its macros (181.44 x 162.00 um), and the die derived from it.
+     - trial placement of the bank (runs table)
+   * - 12
+     - The cycle leaves about 430 ps, not 560 ps. The first crossbar leg (525 um and a crosspoint enable) came to 681 ps.
+     - medium
+     - Every stage budgeted at 430 ps, no logic on the long legs, spine legs repeated on M6.
+     - placed timing of both levels (runs table)
+   * - 13
+     - Adding 3 mW to each SRAM on top of its Liberty power (4.3 mW) would apply 7.3 mW, 2.4 times the specification's assumption.
+     - medium
+     - No SRAM power is added in the limits. The grid is sized for the Liberty's 4.3 mW, the harder case.
+     - sign-off IR drop at both levels
+   * - 14
+     - ``cells`` locked at twice the estimate lets synthesis pass at three times the plan.
+     - medium
+     - None. The bound only guards synthesis, whose settings alone move the count by half. The cells as placed over both levels are held to about 320,000 by the project's own count.
+     - first synthesis and trial placement (runs table)
+   * - 15
+     - After a core reset the rows open with the reset value of ``N`` before software applies its configuration, so the first 64 sequences are summed with the wrong group size.
+     - high
+     - An enable register. Rows open and ``ing_link_up`` rises only after the enabled configuration has reached every bank. ``N`` and ``BASE_SEQ`` change only through a core reset.
+     - ``config``, ``core_reset``
+   * - 16
+     - After a core reset the replication stage grants its initial credits again while occupied entries also return theirs as they drain. The engine holds more credits than free entries and overflows the replication buffer.
+     - high
+     - On link-up the replication stage grants one credit per free entry, and an occupied entry gives its credit when it drains. The rule is in the interface.
+     - ``core_reset`` (replication model with a paused output)
+   * - 17
+     - The asynchronous assertion of a reset gates ready, valid, credit and link-up outputs on a path excluded from timing. A neighbour can sample part of a bus before the edge and part after, or a metastable bit.
+     - medium
+     - Both reset edges synchronized. The outputs are registers cleared by the synchronized reset, so no timing exception is needed.
+     - ``reset_handshake``, ``axil_reset``, timing of those paths in the flow
+   * - 18
+     - An idle engine, enabled with no traffic. Every timer in the window expires and the engine asks for retransmission of 64 sequences that were never sent, again every timeout.
+     - medium
+     - ``SEEN_SEQ``. A timer starts only for a sequence at or below it.
+     - ``config`` (idle check), ``loss``
+   * - 19
+     - Skew between the ``clk_core`` and ``clk_axil`` ports has no limit. A chip clock tree that delivers ``clk_axil`` 30 ps late breaks hold on paths that pass with 8 ps of uncertainty.
+     - medium
+     - A maximum skew of 10 ps between the two clock ports at the engine's pins, in the integration notes. The constraints add it to the uncertainty of paths between the clocks (19 + 10 ps for setup, 8 + 10 ps for hold).
+     - the constraints, sign-off timing
+   * - 20
+     - The cycle in which ``ing_req`` stops counting a credited beat was undefined. If the sender updates one cycle later than the allocator assumes, the allocator credits a beat twice and the spare credit is lost. If earlier, it holds credits back.
+     - medium
+     - A credit at the pins in cycle ``t`` is no longer counted from cycle ``t+1``, as the interface states. The allocator's subtraction window is derived from that rule.
+     - ``workload`` (ingress rate), sender model following the rule
