@@ -27,7 +27,7 @@ Clocks and resets
      - in
      - AXI4-Lite domain reset, active low, asynchronous at the pin.
 
-Both edges of each reset are synchronized to its own clock by two flip-flops. The reset takes effect at the second rising edge of the domain's clock after the pin falls, and ends at the second rising edge after the pin rises. Hold each reset low for at least four cycles of its clock. While a domain is in reset every ready, valid, credit and link-up output of that domain is 0, so no port accepts a transfer. A transfer whose handshake completed before the reset took effect is processed as usual until the reset takes effect, and then meets the same fate as every other state of the domain (see Resets of one domain).
+Both edges of each reset are synchronized to its own clock by two flip-flops. Counting the rising edges of the domain's clock after the pin changes, the reset takes effect at the third edge after the pin falls, and the logic runs again from the third edge after the pin rises. Hold each reset low for at least four cycles of its clock. From the edge at which the reset takes effect until the logic runs again, every ready, valid, credit and link-up output of that domain is 0, so no port accepts a transfer. The AXI4-Lite outputs already fall one edge earlier. A transfer whose handshake completed before the reset took effect is processed as usual until the reset takes effect, and then meets the same fate as every other state of the domain (see Resets of one domain).
 
 Ingress
 -------
@@ -70,7 +70,7 @@ Bank ``b`` of a beat is ``sequence mod 8``. A credit on ``ing_credit[8p+b]`` in 
 
 A port updates its request count at the same edge at which it captures a credit, so ``ing_req`` in cycle ``t+1`` and later no longer counts a beat whose credit was at the pins in cycle ``t``. The engine's allocator relies on this cycle. A port reports a new beat for bank ``b`` by raising its count in any cycle.
 
-The engine drops a beat, and counts it in ``DROP_INGRESS``, when ``ing_valid[p]`` is high in a cycle for which port ``p`` holds no credit, or when the beat's bank differs from the bank that the credit names. A credit that is not used is lost without effect.
+The engine drops a beat, and counts it in ``DROP_INGRESS``, when ``ing_valid[p]`` is high in a cycle for which port ``p`` holds no credit, or when the beat's bank differs from the bank that the credit names. Beats presented while ``ing_link_up`` is 0 are dropped without being counted. A credit that is not used is lost without effect.
 
 ``ing_link_up`` is 0 while the core domain is in reset and until the engine is enabled (``CONTROL``). While it is 0 every ``ing_credit`` bit is 0 and beats are dropped. When ``ing_link_up`` falls the port discards its credits and request counts; it reports its queues again once the link rises.
 
@@ -159,7 +159,7 @@ Timeouts and retransmit requests
 
 ``rtx_valid`` and ``rtx_ready`` follow the valid and ready rule of AXI: a request is transferred at a rising edge where both are high, and once ``rtx_valid`` is high it and ``rtx_data`` stay unchanged until that edge.
 
-The engine records ``SEEN_SEQ``, the highest sequence of any beat presented with a credit on any port, whether or not the window accepts it. Only a sequence ``q`` that lies ahead of ``SEEN_SEQ`` by less than 2^27 raises it. When the engine is enabled, ``SEEN_SEQ`` starts at ``BASE_SEQ - 1``.
+The engine records ``SEEN_SEQ``, the highest sequence of any beat presented with a matching credit on any port, whether or not the window accepts it. Only a sequence ``q`` that lies ahead of ``SEEN_SEQ`` by less than 2^27 raises it. When the engine is enabled, ``SEEN_SEQ`` starts at ``BASE_SEQ - 1``.
 
 Each sequence in the window has a timer. The timer starts when the sequence is in the window and is at or below ``SEEN_SEQ``, so a sequence that no contributor has reached is never reported. It counts ticks of 16 cycles. When it reaches ``TIMEOUT`` ticks while the sequence is incomplete, the engine queues a hole report and restarts the timer. ``TIMEOUT`` of 0 stops all reports. A report names the sequence, its bank, and in ``missing`` bit ``c`` set for each contributor ``c`` below ``N`` whose slot is incomplete. When the report queue is full, an expired sequence waits and is reported as soon as there is room. The order of reports from different banks is free. A sequence that completes while its report is queued is still reported.
 
@@ -257,7 +257,7 @@ A reset of the core domain alone empties the engine: held beats, results, queued
 
 A reset of the AXI domain alone returns the AXI port to idle. A transaction in progress is lost, as the master is reset with it, and so is a register write that was not applied, because the registers reload from the core copy. At the end of the reset the registers load back from the core copy, so software reads the configuration in use, and traffic continues unchanged.
 
-An access that starts in the first cycle after a reset pin rises is accepted once the domain's logic has left reset, at the second rising edge of the domain's clock after the pin rose or later.
+An access that starts in the first cycle after a reset pin rises is accepted once the domain's logic runs again, at the third rising edge of the domain's clock after the pin rose or later.
 
 Test
 ----
