@@ -3,6 +3,7 @@
 # simulator, four-state, compiles and runs at once
 SIM ?= poppy sim
 SIM_FLAGS ?= --seed 1
+SIM_THREADS ?= --threads 4
 
 # simulator in two-state compiled mode, with Verilator's options
 SIM_COMPILED ?= poppy verilate
@@ -21,3 +22,10 @@ EQUIV ?= eqcheck
 
 # run a file list in the four-state simulator: $(call sim_run,FILE_LIST,TOP,PLUSARGS)
 sim_run = $(SIM) $(SIM_FLAGS) -f $(1) --top $(2) $(3)
+
+# synthesis of one level by its script; the level's names come from the environment
+SYNTH_SCRIPT ?= tools/synth.tcl
+synth_run = $(SYNTH) $(SYNTH_SCRIPT)
+
+# layout scripts: $(PNR) $(PNR_FLAGS) SCRIPT, with hooks for the tool's own commands
+FLOW_HOOKS ?= tools/hooks
