@@ -27,7 +27,7 @@ Clocks and resets
      - in
      - AXI4-Lite domain reset, active low, asynchronous at the pin.
 
-Both edges of each reset are synchronized to its own clock by two flip-flops. Counting the rising edges of the domain's clock after the pin changes, the reset takes effect at the third edge after the pin falls, and the logic runs again from the third edge after the pin rises. Hold each reset low for at least four cycles of its clock. From the edge at which the reset takes effect until the logic runs again, every ready, valid, credit and link-up output of that domain is 0, so no port accepts a transfer. The AXI4-Lite outputs already fall one edge earlier. A transfer whose handshake completed before the reset took effect is processed as usual until the reset takes effect, and then meets the same fate as every other state of the domain (see Resets of one domain).
+Both edges of each reset are synchronized to its own clock by two flip-flops. Each unit of the core domain takes the synchronized reset through one more register of its own, because the core domain spans the whole die. Counting the rising edges of the domain's clock after the pin changes, the reset takes effect at the fourth edge after the pin falls in the core domain and at the third in the AXI domain, and the logic runs again from the same edge after the pin rises. Hold each reset low for at least four cycles of its clock. From the edge at which the reset takes effect until the logic runs again, every ready, valid, credit and link-up output of that domain is 0, so no port accepts a transfer. The AXI4-Lite outputs already fall one edge earlier. A transfer whose handshake completed before the reset took effect is processed as usual until the reset takes effect, and then meets the same fate as every other state of the domain (see Resets of one domain).
 
 Ingress
 -------
@@ -257,7 +257,7 @@ A reset of the core domain alone empties the engine: held beats, results, queued
 
 A reset of the AXI domain alone returns the AXI port to idle. A transaction in progress is lost, as the master is reset with it, and so is a register write that was not applied, because the registers reload from the core copy. At the end of the reset the registers load back from the core copy, so software reads the configuration in use, and traffic continues unchanged.
 
-An access that starts in the first cycle after a reset pin rises is accepted once the domain's logic runs again, at the third rising edge of the domain's clock after the pin rose or later.
+An access that starts in the first cycle after a reset pin rises is accepted once the domain's logic runs again, at the edge given above or later.
 
 Test
 ----
@@ -276,7 +276,7 @@ Test
    * - ``test_mode``
      - 1
      - in
-     - Takes each reset from its pin, bypassing the synchronizers
+     - Lets each reset pin assert its reset at once, ahead of the synchronizer
    * - ``scan_in``
      - 40
      - in

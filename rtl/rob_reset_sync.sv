@@ -8,6 +8,7 @@ module rob_reset_sync (
 
   logic stage1_n;
   logic stage2_n;
+  logic pin_release_n;
 
   // sample both edges of the reset; no flop here has an asynchronous reset
   always_ff @(posedge clk) begin
@@ -15,7 +16,9 @@ module rob_reset_sync (
     stage2_n <= stage1_n;
   end
 
-  // take the pin directly in test mode so that capture can reset the design
-  assign rst_sync_n = test_mode ? rst_async_n : stage2_n;
+  // let the pin assert reset directly in test mode
+  // The pin enters only through this OR, so holding test_mode at 0 blocks every path from it but the first stage.
+  assign pin_release_n = rst_async_n | ~test_mode;
+  assign rst_sync_n = stage2_n & pin_release_n;
 
 endmodule

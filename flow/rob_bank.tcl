@@ -1,0 +1,37 @@
+# Bank partition settings
+
+# Views
+set macro_lefs [list $platform/lef/$sram_master.lef]
+set macro_libraries [list $platform/lib/NLDM/$sram_master.lib]
+
+# Synthesis
+set synth_blackboxes {}
+
+# Floorplan
+# The width is the engine's bank pitch; the height follows from the synthesized area.
+set die_width 180.0
+set core_margin 2.16
+set utilization 0.63
+set macro_halo 1.0
+set pin_layer M5
+set routing_layers M2-M6
+set top_layer M6
+
+# Power grid
+# The engine feeds every M6 strap from M7, so the bank's own drop counts from its pins.
+set grid_pin_layer M6
+set grid_fed_at_pins 1
+# Straps: layer, width, spacing, pitch and offset in um; each pitch holds one VDD and one VSS strap
+set grid_straps {
+  M5 0.12 0.072 5.4 0.300
+  M6 0.288 0.096 5.4 0.513
+}
+# Connections: lower and upper layer, cut pitch or "-" for the default vias
+set grid_connections {
+  M1 M2 -
+  M2 M5 -
+  M5 M6 -
+}
+
+# Placement
+set place_density 0.60

@@ -1,0 +1,108 @@
+# Layout flow of both levels
+
+OPENROAD ?= openroad
+FLOW_BANK := $(BUILD)/rob_bank
+FLOW_ENGINE := $(BUILD)/rob_engine
+
+# Sources, package first
+FLOW_RTL := rtl/rob_pkg.sv $(filter-out rtl/rob_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+rob_bank_SOURCES ?= $(FLOW_RTL)
+rob_engine_SOURCES ?= $(FLOW_RTL)
+
+# Functional constraints, or a stand-in in the build folder until they exist
+rob_bank_SDC ?= $(firstword $(wildcard constraints/rob_bank_func.sdc) $(FLOW_BANK)/private.sdc)
+rob_engine_SDC ?= $(firstword $(wildcard constraints/rob_engine_func.sdc) $(FLOW_ENGINE)/private.sdc)
+
+# Bank views that the engine reads
+BANK_VIEW_STAGE ?= 5_place
+BANK_VIEWS := $(FLOW_BANK)/views/rob_bank.lef $(FLOW_BANK)/views/rob_bank_ss.lib $(FLOW_BANK)/views/rob_bank_ff.lib
+rob_bank_VIEWS :=
+rob_engine_VIEWS := $(BANK_VIEWS)
+
+FLOW_SCRIPTS := flow/setup.tcl flow/common.tcl
+
+# Write the hash of a stage's inputs, rewriting the stamp only when the hash changes
+# $(1): stamp; $(2): input files; $(3): words that count too
+define flow_stamp
+mkdir -p $(dir $(1)); \
+{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new; \
+if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "flow: $(notdir $(1)) changed"; fi
+endef
+
+# Environment of a level's scripts
+flow_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) LEVEL_SDC=$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLOW_THREADS=$(PNR_THREADS) FLOW_HOOKS=$(FLOW_HOOKS)
+
+# Run one script into its log, then show its progress lines and its time
+# $(1): level; $(2): command; $(3): log
+define flow_log
+start=$$(date +%s); $(2) > $(BUILD)/$(1)/$(3).log 2>&1; status=$$?; \
+grep '^flow:' $(BUILD)/$(1)/$(3).log; \
+if [ $$status -ne 0 ]; then tail -20 $(BUILD)/$(1)/$(3).log; echo "flow: $(1) $(3) failed, see $(BUILD)/$(1)/$(3).log"; exit $$status; fi; \
+echo "flow: $(1) $(3) took $$(( $$(date +%s) - start )) s"
+endef
+
+# Synthesis of a level
+# $(1): level
+define flow_synth
+$(BUILD)/$(1)/1_synth.sha: $($(1)_VIEWS) FORCE
+	@$$(call flow_stamp,$$@,$$($(1)_SOURCES) $(SYNTH_SCRIPT) flow/common.tcl flow/$(1).tcl $$($(1)_SDC) $($(1)_VIEWS))
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sha
+	@echo "flow: $(1) synthesis"
+	@$$(call flow_log,$(1),$$(call flow_env,$(1)) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SOURCES="$$($(1)_SOURCES)" $$(synth_run),1_synth)
+	@grep -h 'FLOW-040' $(BUILD)/$(1)/1_synth.log
+endef
+
+# One layout stage of a level
+# $(1): level; $(2): result; $(3): script; $(4): input
+define flow_stage
+$(BUILD)/$(1)/$(2).sha: $(4) $($(1)_VIEWS) FORCE
+	@$$(call flow_stamp,$$@,$(4) flow/$(3).tcl $(FLOW_SCRIPTS) flow/$(1).tcl $$($(1)_SDC) $$(wildcard $(FLOW_HOOKS)/$(3).tcl) $($(1)_VIEWS))
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
+	@echo "flow: $(1) $(3)"
+	@$$(call flow_log,$(1),$$(call flow_env,$(1)) $(PNR) $(PNR_FLAGS) flow/$(3).tcl,$(2))
+endef
+
+$(foreach level,rob_bank rob_engine,\
+  $(eval $(call flow_synth,$(level)))\
+  $(eval $(call flow_stage,$(level),2_floorplan,floorplan,$(BUILD)/$(level)/1_synth.v))\
+  $(eval $(call flow_stage,$(level),3_scan,scan_swap,$(BUILD)/$(level)/2_floorplan.odb))\
+  $(eval $(call flow_stage,$(level),4_pdn,pdn,$(BUILD)/$(level)/3_scan.odb))\
+  $(eval $(call flow_stage,$(level),5_place,place,$(BUILD)/$(level)/4_pdn.odb)))
+
+# Reports of a placed level, read afresh
+$(BUILD)/%/reports/5_place_summary.rpt: $(BUILD)/%/5_place.odb flow/report.tcl
+	@echo "flow: $* report"
+	@$(call flow_log,$*,$(call flow_env,$*) REPORT_STAGE=5_place $(PNR) $(PNR_FLAGS) flow/report.tcl,5_place_report)
+
+# Bank views, one corner a session
+$(FLOW_BANK)/views/rob_bank_%.sha: $(FLOW_BANK)/$(BANK_VIEW_STAGE).odb FORCE
+	@$(call flow_stamp,$@,$< flow/views.tcl $(FLOW_SCRIPTS) flow/rob_bank.tcl $(rob_bank_SDC))
+$(FLOW_BANK)/views/rob_bank_%.lib: $(FLOW_BANK)/views/rob_bank_%.sha
+	@echo "flow: rob_bank views at $*"
+	@$(call flow_log,rob_bank,$(call flow_env,rob_bank) CORNERS=$* VIEW_STAGE=$(BANK_VIEW_STAGE) $(PNR) $(PNR_FLAGS) flow/views.tcl,views_$*)
+$(FLOW_BANK)/views/rob_bank.lef: $(FLOW_BANK)/views/rob_bank_ss.lib
+
+# Layout pictures from the placed DEF
+$(BUILD)/%/place.png: $(BUILD)/%/5_place.odb flow/picture.tcl
+	@echo "flow: $* picture"
+	@$(call flow_log,$*,LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/$*/5_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(if $(filter rob_bank,$*),0.2,0.5) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl,picture)
+
+.SECONDARY: $(FLOW_BANK)/views/rob_bank_ss.sha $(FLOW_BANK)/views/rob_bank_ff.sha
+
+.PHONY: synth-bank floorplan-bank scan-bank pdn-bank place-bank views-bank \
+  synth-engine floorplan-engine scan-engine pdn-engine place-engine flow picture FORCE
+synth-bank: $(FLOW_BANK)/1_synth.v
+floorplan-bank: $(FLOW_BANK)/2_floorplan.odb
+scan-bank: $(FLOW_BANK)/3_scan.odb
+pdn-bank: $(FLOW_BANK)/4_pdn.odb
+place-bank: $(FLOW_BANK)/5_place.odb $(FLOW_BANK)/reports/5_place_summary.rpt
+views-bank: $(BANK_VIEWS)
+synth-engine: $(FLOW_ENGINE)/1_synth.v
+floorplan-engine: $(FLOW_ENGINE)/2_floorplan.odb
+scan-engine: $(FLOW_ENGINE)/3_scan.odb
+pdn-engine: $(FLOW_ENGINE)/4_pdn.odb
+place-engine: $(FLOW_ENGINE)/5_place.odb $(FLOW_ENGINE)/reports/5_place_summary.rpt
+flow: place-bank views-bank place-engine
+picture: $(FLOW_BANK)/place.png $(FLOW_ENGINE)/place.png
+FORCE:
