@@ -35,6 +35,7 @@ load_ff = 5
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

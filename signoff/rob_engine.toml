@@ -34,6 +34,7 @@ load_ff = 5
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "rob_bank"
