@@ -228,7 +228,7 @@ module rob_bank
 
   // Check that the lanes step together
   lanes_in_step : assert property (
-    @(posedge clk_core) disable iff (!reset_n)
+    @(posedge clk_core) disable iff (reset_n !== 1'b1)
     lane_advance && results_pending |-> lane_valid == {LANES{lane_valid[0]}}
   );
 

@@ -135,12 +135,12 @@ module rob_bank_out
 
   // Check the result accounting
   pull_held : assert property (
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (rst_n !== 1'b1)
     pull_in |-> held != '0
   );
 
   reserve_bound : assert property (
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (rst_n !== 1'b1)
     reserved <= 5'(ENTRIES)
   );
 

@@ -216,17 +216,17 @@ module rob_bank_write
   assign accept_pair = (in_window && !mask[in_slot][in_beat]) ? (4'b0001 << in_beat[1:0]) : 4'b0000;
 
   write_latency : assert property (
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (rst_n !== 1'b1)
     sram_write_enable == $past(accept_pair)
   );
 
   write_content : assert property (
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (rst_n !== 1'b1)
     accept_pair != '0 |=> sram_address[$past(in_beat[1:0])] == $past({in_slot, in_beat[3:2]}) && sram_write_data == $past(in_data)
   );
 
   read_clear_of_write : assert property (
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (rst_n !== 1'b1)
     (read_request & write_hit) == 4'b0000
   );
 

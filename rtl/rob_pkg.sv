@@ -2,7 +2,7 @@
 package rob_pkg;
 
   // reduction lanes per bank, 8 to 16
-  localparam int LANES = 16;
+  localparam int LANES = 8;
 
   // ingress and egress streams
   localparam int PORTS = 4;

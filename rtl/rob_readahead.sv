@@ -316,12 +316,12 @@ module rob_readahead
 
   // Check the buffer order
   fill_allocated : assert property (
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (rst_n !== 1'b1)
     (fill_slot & ~slot_valid) == '0
   );
 
   advance_present : assert property (
-    @(posedge clk_core) disable iff (!rst_n)
+    @(posedge clk_core) disable iff (rst_n !== 1'b1)
     real_advance |-> slot_present[head]
   );
 

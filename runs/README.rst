@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one layout run that decided something. WNS and TNS are setup slack at SS with 5% OCV, 10% on the SRAM view and 19 ps uncertainty, read in a fresh session from the saved database. Hold is at FF once a clock tree exists. Overflow is global-route overflow, DRC the router's violation count. Area is standard-cell area (macros apart). A record of each run is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 1
+     - ff3d310
+     - rob_bank, LANES 16
+     - placement
+     - +24.5
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 42,875
+     - 7,784
+     - ``r001_first_placement.rst``
+   * - 1
+     - ff3d310
+     - rob_engine
+     - placement
+     - -133.2
+     - -21,509
+     - n/a
+     - n/a
+     - n/a
+     - 42,553
+     - 6,380
+     - ``r001_first_placement.rst``
