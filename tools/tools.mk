@@ -3,7 +3,7 @@
 # simulator, four-state, compiles and runs at once
 SIM ?= poppy sim
 SIM_FLAGS ?= --seed 1
-SIM_THREADS ?= --threads 4
+SIM_THREADS ?= --threads 4 --build-threads 4
 
 # simulator in two-state compiled mode, with Verilator's options
 SIM_COMPILED ?= poppy verilate
@@ -29,3 +29,6 @@ synth_run = $(SYNTH) $(SYNTH_SCRIPT)
 
 # layout scripts: $(PNR) $(PNR_FLAGS) SCRIPT, with hooks for the tool's own commands
 FLOW_HOOKS ?= tools/hooks
+
+# compile a file list in the two-state simulator: $(call sim_compile,FILE_LIST,TOP,FOLDER,JOBS)
+sim_compile = $(SIM_COMPILED) --binary --timing -j $(4) -Wno-fatal -f $(1) --top-module $(2) -Mdir $(3)
