@@ -132,7 +132,7 @@ Egress
 
 The engine sends results in strict sequence order, starting at ``BASE_SEQ`` and advancing by one modulo 2^28, with the beats of each sequence in order 0 to 15. A beat is valid for one cycle. Each beat takes one credit, and the engine sends no beat without one. After a reset of the core domain the engine holds no credits.
 
-``egr_link_up`` rises at most 8 cycles after the core domain leaves reset and falls when the core reset takes effect. While it is 0, ``egr_valid`` is 0 and ``egr_credit`` is ignored. When ``egr_link_up`` rises, the replication stage grants one credit for each free entry of its buffer. An entry that still holds a beat from before the reset gives its credit when that beat leaves. The replication stage never holds more credits out than it has free entries. It must be able to grant at least 16 credits for the engine to send one beat per cycle, because a credit is held from the engine's pull until it returns, about twelve cycles.
+``egr_link_up`` rises at most 8 cycles after the core domain leaves reset and falls when the core reset takes effect. While it is 0, ``egr_valid`` is 0 and ``egr_credit`` is ignored. When ``egr_link_up`` rises, the replication stage grants one credit for each free entry of its buffer. An entry that still holds a beat from before the reset gives its credit when that beat leaves. The replication stage never holds more credits out than it has free entries. A credit is held from the engine's pull until it returns. The engine's share of that loop, from an ``egr_credit`` pulse at its pins to ``egr_valid`` of the beat that the credit allows, is at most 12 cycles. With 16 credits the engine sends one beat per cycle when the replication stage returns each credit at most 4 cycles after the beat, so it must grant at least 16 credits and meet that return time.
 
 Timeouts and retransmit requests
 --------------------------------
@@ -206,7 +206,7 @@ The AXI4-Lite port is a slave with 12-bit byte addresses and 32-bit data, timed 
    * - ``0x014``
      - ``STATUS``
      - RO
-     - 0
+     - see fields
      - Bit 0 enabled in the core, bit 1 ``ing_link_up``, bit 2 ``egr_link_up``
    * - ``0x018``
      - ``NEXT_SEQ``

@@ -1,0 +1,35 @@
+rtl/rob_pkg.sv
+rtl/rob_alloc.sv
+rtl/rob_bank.sv
+rtl/rob_bank_out.sv
+rtl/rob_bank_write.sv
+rtl/rob_bf16_round.sv
+rtl/rob_clock_gate.sv
+rtl/rob_csr.sv
+rtl/rob_csr_counter.sv
+rtl/rob_egress.sv
+rtl/rob_engine.sv
+rtl/rob_fp32_add.sv
+rtl/rob_ingress.sv
+rtl/rob_lane.sv
+rtl/rob_readahead.sv
+rtl/rob_reset_sync.sv
+rtl/rob_rtx.sv
+rtl/rob_seen.sv
+rtl/rob_spine_merge.sv
+rtl/rob_spine_pipe.sv
+rtl/rob_sram.sv
+rtl/rob_window.sv
+rtl/rob_xbar.sv
+rtl/rob_xbar_check.sv
+rtl/rob_xbar_east.sv
+rtl/rob_xbar_repeater.sv
+rtl/rob_xbar_west.sv
+tb/models/fakeram_256x128.sv
+tb/models/icg_asap7.sv
+tb/rob_tb_reference.sv
+tb/rob_tb_common.sv
+tb/rob_tb_sender.sv
+tb/rob_tb_replication.sv
+tb/rob_tb_scoreboard.sv
+tb/rob_engine_tb.sv

@@ -1,0 +1,1392 @@
+// Bangweulu-ROB top-level testbench
+`timescale 1ns / 1ps
+
+module rob_engine_tb;
+  import rob_pkg::*;
+  import rob_tb_common::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_GROUP_SIZE = 12'h008;
+  localparam logic [11:0] REG_BASE_SEQ = 12'h00C;
+  localparam logic [11:0] REG_TIMEOUT = 12'h010;
+  localparam logic [11:0] REG_STATUS = 12'h014;
+  localparam logic [11:0] REG_NEXT_SEQ = 12'h018;
+  localparam logic [11:0] REG_SEEN_SEQ = 12'h01C;
+  localparam logic [11:0] REG_DROP_BANK = 12'h020;
+  localparam logic [11:0] REG_DROP_INGRESS = 12'h024;
+  localparam logic [11:0] REG_HOLE_REPORTS = 12'h028;
+  localparam logic [11:0] REG_RESULTS = 12'h02C;
+  localparam logic [1:0]  RESP_OKAY = 2'b00;
+  localparam logic [1:0]  RESP_SLVERR = 2'b10;
+
+  // limits of the bench
+  localparam int     AXI_WAIT_LIMIT = 200;
+  localparam longint RUN_CYCLE_LIMIT = 30000;
+  localparam int     ERROR_STOP = 200;
+  localparam int     RATE_WARMUP = 400;
+  localparam int     RATE_WINDOW = 2000;
+  localparam real    RATE_GOAL = 99.0;
+  localparam int     DRAIN_SLACK = 4;
+
+  // rtx_ready patterns
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_NEVER = 1;
+  localparam int READY_SOMETIMES = 2;
+
+  // clocks and resets
+  logic clk_core;
+  logic clk_axil;
+  logic rst_core_n;
+  logic rst_axil_n;
+  real  period_ns;
+
+  // ingress
+  logic [PORTS-1:0]                    ing_valid;
+  logic [PORTS*BEAT_BITS-1:0]          ing_data;
+  logic [PORTS*DESC_BITS-1:0]          ing_desc;
+  logic [PORTS*BANKS*REQUEST_BITS-1:0] ing_req;
+  logic [PORTS*BANKS-1:0]              ing_credit;
+  logic                                ing_link_up;
+
+  // egress
+  logic                                egr_valid;
+  logic [BEAT_BITS-1:0]                egr_data;
+  logic [DESC_BITS-1:0]                egr_desc;
+  logic                                egr_credit;
+  logic                                egr_link_up;
+
+  // retransmit requests
+  logic                                rtx_valid;
+  logic [RTX_BITS-1:0]                 rtx_data;
+  logic                                rtx_ready;
+
+  // AXI4-Lite
+  logic        s_axil_awvalid;
+  logic        s_axil_awready;
+  logic [11:0] s_axil_awaddr;
+  logic [2:0]  s_axil_awprot;
+  logic        s_axil_wvalid;
+  logic        s_axil_wready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0]  s_axil_wstrb;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_arvalid;
+  logic        s_axil_arready;
+  logic [11:0] s_axil_araddr;
+  logic [2:0]  s_axil_arprot;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+
+  // scan held off
+  logic                   scan_en;
+  logic                   test_mode;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  rob_engine dut (
+    .clk_core       (clk_core),
+    .clk_axil       (clk_axil),
+    .rst_core_n     (rst_core_n),
+    .rst_axil_n     (rst_axil_n),
+    .ing_valid      (ing_valid),
+    .ing_data       (ing_data),
+    .ing_desc       (ing_desc),
+    .ing_req        (ing_req),
+    .ing_credit     (ing_credit),
+    .ing_link_up    (ing_link_up),
+    .egr_valid      (egr_valid),
+    .egr_data       (egr_data),
+    .egr_desc       (egr_desc),
+    .egr_credit     (egr_credit),
+    .egr_link_up    (egr_link_up),
+    .rtx_valid      (rtx_valid),
+    .rtx_data       (rtx_data),
+    .rtx_ready      (rtx_ready),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awprot  (s_axil_awprot),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arprot  (s_axil_arprot),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  rob_tb_sender sender (
+    .clk_core    (clk_core),
+    .ing_credit  (ing_credit),
+    .ing_link_up (ing_link_up),
+    .ing_valid   (ing_valid),
+    .ing_data    (ing_data),
+    .ing_desc    (ing_desc),
+    .ing_req     (ing_req)
+  );
+
+  rob_tb_replication replication (
+    .clk_core    (clk_core),
+    .egr_link_up (egr_link_up),
+    .egr_valid   (egr_valid),
+    .egr_credit  (egr_credit)
+  );
+
+  rob_tb_scoreboard scoreboard (
+    .clk_core       (clk_core),
+    .clk_axil       (clk_axil),
+    .rst_core_n     (rst_core_n),
+    .rst_axil_n     (rst_axil_n),
+    .ing_valid      (ing_valid),
+    .ing_data       (ing_data),
+    .ing_desc       (ing_desc),
+    .ing_credit     (ing_credit),
+    .ing_link_up    (ing_link_up),
+    .egr_valid      (egr_valid),
+    .egr_data       (egr_data),
+    .egr_desc       (egr_desc),
+    .egr_credit     (egr_credit),
+    .egr_link_up    (egr_link_up),
+    .rtx_valid      (rtx_valid),
+    .rtx_data       (rtx_data),
+    .rtx_ready      (rtx_ready),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rvalid  (s_axil_rvalid)
+  );
+
+  // stimulus state
+  string           test_name;
+  longint unsigned random_state;
+  int unsigned     current_salt;
+  int              data_mode;
+  int              shuffle_percent;
+  bit              generator_stop;
+  int              generators_running;
+  bit              skip_slot [int];
+  bit              withheld_slot [int];
+
+  // retransmit agent
+  typedef struct packed {
+    longint      due;
+    logic [31:0] sequence_number;
+    logic [7:0]  missing;
+  } response_t;
+
+  int          rtx_ready_mode;
+  int          agent_delay;
+  response_t   responses [$];
+  logic [35:0] report_log [$];
+
+  // Generate both clocks in one process so that their rising edges fall in one time step
+  initial begin
+    period_ns = 0.64;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_core = 1'b0;
+    clk_axil = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = 1'b1;
+      clk_axil = ~clk_axil;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  // Random numbers from a fixed seed
+  function automatic int unsigned random_next();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_next() % limit);
+  endfunction
+
+  function automatic void fail(input string message);
+    bench_error(test_name, $sformatf("cycle %0d: %s", scoreboard.cycle, message));
+  endfunction
+
+  function automatic int slot_index(input int unsigned sequence_number, input int contributor);
+    return int'({1'b0, sequence_number[SEQUENCE_BITS-1:0], contributor[2:0]});
+  endfunction
+
+  // Wait for a number of core cycles
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // AXI4-Lite master; each task starts and ends at a rising edge of clk_axil
+  task automatic axil_write_raw(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                output logic [1:0] response);
+    bit address_done;
+    bit data_done;
+    int waited;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    response = 2'b11;
+    s_axil_awvalid <= 1'b1;
+    s_axil_awaddr <= address;
+    s_axil_wvalid <= 1'b1;
+    s_axil_wdata <= data;
+    s_axil_wstrb <= strobe;
+    s_axil_bready <= 1'b1;
+    while (!(address_done && data_done)) begin
+      @(posedge clk_axil);
+      waited++;
+      if (!address_done && s_axil_awready === 1'b1) begin
+        address_done = 1'b1;
+        s_axil_awvalid <= 1'b0;
+      end
+      if (!data_done && s_axil_wready === 1'b1) begin
+        data_done = 1'b1;
+        s_axil_wvalid <= 1'b0;
+      end
+      if (waited > AXI_WAIT_LIMIT) begin
+        fail($sformatf("write of %h not accepted", address));
+        s_axil_awvalid <= 1'b0;
+        s_axil_wvalid <= 1'b0;
+        s_axil_bready <= 1'b0;
+        return;
+      end
+    end
+    forever begin
+      @(posedge clk_axil);
+      waited++;
+      if (s_axil_bvalid === 1'b1) begin
+        response = s_axil_bresp;
+        s_axil_bready <= 1'b0;
+        return;
+      end
+      if (waited > AXI_WAIT_LIMIT) begin
+        fail($sformatf("no write response for %h", address));
+        s_axil_bready <= 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic axil_read_raw(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                               output int accept_cycles);
+    int waited;
+    bit address_done;
+    waited = 0;
+    address_done = 1'b0;
+    data = '0;
+    response = 2'b11;
+    accept_cycles = -1;
+    s_axil_arvalid <= 1'b1;
+    s_axil_araddr <= address;
+    s_axil_rready <= 1'b1;
+    forever begin
+      @(posedge clk_axil);
+      waited++;
+      if (address_done && s_axil_rvalid === 1'b1) begin
+        data = s_axil_rdata;
+        response = s_axil_rresp;
+        s_axil_rready <= 1'b0;
+        return;
+      end
+      if (!address_done && s_axil_arready === 1'b1) begin
+        address_done = 1'b1;
+        accept_cycles = waited;
+        s_axil_arvalid <= 1'b0;
+      end
+      if (waited > AXI_WAIT_LIMIT) begin
+        fail($sformatf("read of %h not completed", address));
+        s_axil_arvalid <= 1'b0;
+        s_axil_rready <= 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                                input logic [1:0] expected = RESP_OKAY);
+    logic [1:0] response;
+    @(posedge clk_axil);
+    axil_write_raw(address, data, strobe, response);
+    if (response !== expected) begin
+      fail($sformatf("write of %h to %h answered %b, expected %b", data, address, response, expected));
+    end
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data, input logic [1:0] expected = RESP_OKAY);
+    logic [1:0] response;
+    int         accept_cycles;
+    @(posedge clk_axil);
+    axil_read_raw(address, data, response, accept_cycles);
+    if (response !== expected) begin
+      fail($sformatf("read of %h answered %b, expected %b", address, response, expected));
+    end
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    register_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s reads %h, expected %h", name, data, expected));
+    end
+  endtask
+
+  // Configure and enable the engine, checking the link-up delay
+  task automatic start_engine(input int group_size, input int unsigned base, input int timeout);
+    logic [1:0] response;
+    longint     answered;
+    scoreboard.group_size = group_size;
+    scoreboard.base_seq = base;
+    scoreboard.salt = current_salt;
+    scoreboard.data_mode = data_mode;
+    scoreboard.timeout = timeout;
+    scoreboard.seen_max = seq_add(base, -1);
+    register_write(REG_GROUP_SIZE, group_size);
+    register_write(REG_BASE_SEQ, base);
+    register_write(REG_TIMEOUT, timeout);
+    @(posedge clk_axil);
+    scoreboard.enable_cycle = scoreboard.cycle;
+    axil_write_raw(REG_CONTROL, 32'h3, 4'hF, response);
+    answered = scoreboard.cycle;
+    if (response !== RESP_OKAY) begin
+      fail("enable write not answered OKAY");
+    end
+    while (ing_link_up !== 1'b1 && scoreboard.cycle < answered + 200) begin
+      @(posedge clk_core);
+    end
+    if (ing_link_up !== 1'b1 || scoreboard.cycle > answered + 64) begin
+      fail($sformatf("ing_link_up rose %0d cycles after the enable response", scoreboard.cycle - answered));
+    end
+    $display("[%s] cycle %0d: engine enabled, N %0d, base %0d, timeout %0d", test_name, scoreboard.cycle, group_size, base,
+             timeout);
+  endtask
+
+  // Push one block of sequences, packets shuffled over the ports
+  task automatic push_block(input int unsigned first, input int count, input int group_size);
+    int packets [$];
+    int pick;
+    int held;
+    int unsigned sequence_number;
+    int contributor;
+    for (int i = 0; i < count; i++) begin
+      for (int c = 0; c < group_size; c++) begin
+        if (!skip_slot.exists(slot_index(seq_add(first, i), c))) begin
+          packets.push_back(i * 8 + c);
+        end
+      end
+    end
+    for (int i = packets.size() - 1; i > 0; i--) begin
+      pick = random_below(i + 1);
+      held = packets[i];
+      packets[i] = packets[pick];
+      packets[pick] = held;
+    end
+
+    // deal the shuffled packets over the ports in turn, so that every port carries an equal share
+    foreach (packets[i]) begin
+      sequence_number = seq_add(first, packets[i] / 8);
+      contributor = packets[i] % 8;
+      sender.push_packet(i % PORTS, sequence_number, contributor, current_salt, data_mode,
+                         (random_below(100) < shuffle_percent) ? (random_next() | 1) : 0);
+    end
+  endtask
+
+  // Feed sequences in blocks of eight, waiting for room in the window unless told to run past it
+  task automatic generate_sequences(input int unsigned first, input int count, input int group_size,
+                                    input bit respect_window);
+    int unsigned last;
+    int          size;
+    generators_running++;
+    for (int block = 0; block < count && !generator_stop; block += 8) begin
+      size = (count - block < 8) ? count - block : 8;
+      last = seq_add(first, block + size - 1);
+      while (respect_window && !generator_stop && seq_distance(scoreboard.next_seq, last) >= WINDOW) begin
+        @(posedge clk_core);
+      end
+      if (!generator_stop) begin
+        push_block(seq_add(first, block), size, group_size);
+      end
+    end
+    generators_running--;
+  endtask
+
+  task automatic stop_generators();
+    generator_stop = 1'b1;
+    while (generators_running > 0) begin
+      @(posedge clk_core);
+    end
+    generator_stop = 1'b0;
+  endtask
+
+  // Wait until egress has sent every sequence before the given one
+  task automatic wait_results(input int unsigned stop_seq, input int limit);
+    longint started;
+    started = scoreboard.cycle;
+    while ((scoreboard.next_seq != stop_seq || scoreboard.next_beat != 0) && scoreboard.cycle < started + longint'(limit)
+           && error_count < ERROR_STOP) begin
+      @(posedge clk_core);
+    end
+    if (scoreboard.next_seq != stop_seq || scoreboard.next_beat != 0) begin
+      fail($sformatf("egress reached sequence %0d beat %0d, expected all before %0d within %0d cycles",
+                     scoreboard.next_seq, scoreboard.next_beat, stop_seq, limit));
+    end
+  endtask
+
+  task automatic wait_sender_empty(input int limit);
+    longint started;
+    started = scoreboard.cycle;
+    while (sender.pending_beats() > 0 && scoreboard.cycle < started + longint'(limit)) begin
+      @(posedge clk_core);
+    end
+    if (sender.pending_beats() > 0) begin
+      fail($sformatf("sender still holds %0d beats after %0d cycles", sender.pending_beats(), limit));
+    end
+  endtask
+
+  // Wait until no beat, request or retransmission is on its way
+  task automatic wait_quiet(input int limit);
+    longint started;
+    int     quiet;
+    started = scoreboard.cycle;
+    quiet = 0;
+    while (quiet < 100 && scoreboard.cycle < started + longint'(limit)) begin
+      @(posedge clk_core);
+      if (sender.pending_beats() == 0 && responses.size() == 0 && rtx_valid !== 1'b1 && ing_valid == '0
+          && egr_valid !== 1'b1) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+    end
+    if (quiet < 100) begin
+      fail($sformatf("traffic still moving %0d cycles after the last result", limit));
+    end
+  endtask
+
+  // Compare every status register with the pin-level model
+  task automatic check_counters();
+    logic [31:0] data;
+    wait_quiet(4000);
+    expect_register(REG_NEXT_SEQ, scoreboard.next_seq, "NEXT_SEQ");
+    expect_register(REG_SEEN_SEQ, scoreboard.seen_max, "SEEN_SEQ");
+    expect_register(REG_RESULTS, 32'(scoreboard.results), "RESULTS");
+    expect_register(REG_HOLE_REPORTS, 32'(scoreboard.reports), "HOLE_REPORTS");
+    expect_register(REG_DROP_INGRESS, 32'(scoreboard.drop_ingress_expected), "DROP_INGRESS");
+    register_read(REG_DROP_BANK, data);
+    if (longint'(data) < scoreboard.drop_bank_certain
+        || longint'(data) > scoreboard.drop_bank_certain + scoreboard.drop_bank_uncertain) begin
+      fail($sformatf("DROP_BANK reads %0d, expected %0d to %0d", data, scoreboard.drop_bank_certain,
+                     scoreboard.drop_bank_certain + scoreboard.drop_bank_uncertain));
+    end
+    expect_register(REG_STATUS, 32'h7, "STATUS");
+    $display("[%s] cycle %0d: counters read: results %0d, reports %0d, ingress drops %0d, bank drops %0d",
+             test_name, scoreboard.cycle, scoreboard.results, scoreboard.reports, scoreboard.drop_ingress_expected, data);
+  endtask
+
+  // Assert the core reset between clock edges and release it; the neighbours follow the link
+  task automatic core_reset_assert(input int hold_cycles, input bit rude);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    while (!scoreboard.core_in_reset) begin
+      @(posedge clk_core);
+    end
+    $display("[%s] cycle %0d: core reset in effect", test_name, scoreboard.cycle);
+    stop_generators();
+    if (rude) begin
+      wait_cycles(3);
+    end
+    sender.flush();
+    responses.delete();
+    current_salt++;
+    scoreboard.salt = current_salt;
+    repeat (hold_cycles) @(negedge clk_core);
+    rst_core_n = 1'b1;
+  endtask
+
+  // Release the core reset and wait for the edge at which the core logic runs again
+  task automatic core_reset_pulse(input int hold_cycles, input bit rude);
+    core_reset_assert(hold_cycles, rude);
+    repeat (scoreboard.CORE_RESET_EDGES) @(posedge clk_core);
+    $display("[%s] cycle %0d: core reset ended", test_name, scoreboard.cycle);
+  endtask
+
+  // Wait for the link to come back after a core reset
+  task automatic wait_link_up(input int limit);
+    longint started;
+    started = scoreboard.cycle;
+    while (ing_link_up !== 1'b1 && scoreboard.cycle < started + longint'(limit)) begin
+      @(posedge clk_core);
+    end
+    if (ing_link_up !== 1'b1) begin
+      fail($sformatf("ing_link_up still low %0d cycles after the core reset", limit));
+    end
+  endtask
+
+  // Retransmit agent: takes requests and sends the named packets again
+  always @(posedge clk_core) begin
+    response_t response;
+    if (scoreboard.core_armed && !scoreboard.core_in_reset && rtx_valid === 1'b1 && rtx_ready === 1'b1) begin
+      response.due = scoreboard.cycle + longint'(agent_delay);
+      response.sequence_number = 32'(rtx_data[63:36]);
+      response.missing = rtx_data[35:28];
+      responses.push_back(response);
+      report_log.push_back({rtx_data[63:36], rtx_data[35:28]});
+    end
+    while (responses.size() > 0 && responses[0].due <= scoreboard.cycle) begin
+      response = responses.pop_front();
+      for (int c = 0; c < 8; c++) begin
+        if (response.missing[c] && !withheld_slot.exists(slot_index(response.sequence_number, c))) begin
+          sender.push_packet(random_below(PORTS), response.sequence_number, c, current_salt, data_mode, 0);
+        end
+      end
+    end
+    rtx_ready <= (rtx_ready_mode == READY_ALWAYS) || (rtx_ready_mode == READY_SOMETIMES && random_below(4) == 0);
+  end
+
+  // Stop a run that hangs or has failed too often
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      if (scoreboard.cycle > RUN_CYCLE_LIMIT) begin
+        fail($sformatf("watchdog: run exceeded %0d cycles", RUN_CYCLE_LIMIT));
+        $display("BENCH FAIL");
+        $finish;
+      end
+      if (error_count >= ERROR_STOP) begin
+        $display("[%s] stopping after %0d errors", test_name, error_count);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // Sustained line rate, measured after a warm-up
+  task automatic run_workload(input int group_size, input int unsigned base);
+    int     count;
+    int     warmup;
+    real    rate;
+    real    egress_rate;
+    longint egress_before;
+
+    // Warm up for longer than a whole window takes at line rate, so that a slow egress shows in the figure.
+    warmup = WINDOW * group_size * BEATS_PER_PACKET / PORTS + RATE_WARMUP;
+    count = (warmup + RATE_WINDOW) * PORTS / (group_size * BEATS_PER_PACKET) + WINDOW + 16;
+    start_engine(group_size, base, 1024);
+    fork
+      generate_sequences(base, count, group_size, 1'b1);
+    join_none
+    wait_cycles(warmup);
+    sender.start_measure();
+    egress_before = scoreboard.egress_beats;
+    wait_cycles(RATE_WINDOW);
+    sender.stop_measure();
+    rate = 100.0 * real'(sender.measured_beats) / real'(PORTS * sender.measured_cycles);
+    egress_rate = 100.0 * real'(scoreboard.egress_beats - egress_before) / real'(sender.measured_cycles);
+    $display("FIGURE ingress_rate_pct %0.2f", rate);
+    $display("[%s] egress beats per cycle %0.2f%%, unused credits %0d, over %0d cycles", test_name, egress_rate,
+             sender.unused_credits, sender.measured_cycles);
+    if (rate < RATE_GOAL) begin
+      fail($sformatf("ingress rate %0.2f%% below %0.0f%%", rate, RATE_GOAL));
+    end
+    wait_results(seq_add(base, count), 40 * count);
+    check_counters();
+  endtask
+
+  // Four ports feeding one bank: the result latency at two group sizes gives the drain rate
+  task automatic onebank_phase(input int group_size, input int unsigned base, output longint latency);
+    int unsigned first_beat_cycle;
+    longint      complete;
+    longint      started;
+    for (int row = 0; row < 4; row++) begin
+      for (int c = 0; c < group_size; c++) begin
+        sender.push_packet(c % PORTS, seq_add(base, 8 * row), c, current_salt, data_mode, 0);
+        skip_slot[slot_index(seq_add(base, 8 * row), c)] = 1'b1;
+      end
+    end
+    started = scoreboard.cycle;
+    wait_sender_empty(4 * group_size * BEATS_PER_PACKET + 200);
+    $display("FIGURE bank_ingress_rate %0.3f", real'(4 * group_size * BEATS_PER_PACKET) / real'(scoreboard.cycle - started));
+    while (scoreboard.seq_egress_cycle(base) < 0 && scoreboard.cycle < started + 4000) begin
+      @(posedge clk_core);
+    end
+    complete = scoreboard.seq_complete_cycle(base);
+    latency = scoreboard.seq_egress_cycle(base) - complete;
+    $display("[%s] N %0d: sequence %0d complete at cycle %0d, first result beat %0d cycles later", test_name, group_size,
+             base, complete, latency);
+    generate_sequences(base, 32, group_size, 1'b1);
+    wait_results(seq_add(base, 32), 6000);
+    skip_slot.delete();
+  endtask
+
+  task automatic run_onebank();
+    int unsigned base;
+    longint      latency_small;
+    longint      latency_large;
+    real         drain;
+    base = 32'h0123_4563;
+    start_engine(4, base, 1024);
+    onebank_phase(4, base, latency_small);
+    check_counters();
+
+    // take the larger group through a core reset, which loads the new size
+    register_write(REG_GROUP_SIZE, 8);
+    scoreboard.group_size = 8;
+    core_reset_pulse(6, 1'b0);
+    wait_link_up(200);
+    onebank_phase(8, base, latency_large);
+    check_counters();
+
+    drain = real'(4 * BEATS_PER_PACKET) / real'(latency_large - latency_small);
+    $display("FIGURE bank_drain_rate %0.3f", drain);
+    $display("[%s] drain rate %0.3f beats per cycle against LANES/16 = %0.3f", test_name, drain, real'(LANES) / 16.0);
+    if (latency_large - latency_small > 64'(4 * BEATS_PER_PACKET * 16 / LANES + DRAIN_SLACK)) begin
+      fail($sformatf("64 more contributor beats took %0d more cycles, expected at most %0d", latency_large - latency_small,
+                     4 * BEATS_PER_PACKET * 16 / LANES + DRAIN_SLACK));
+    end
+  endtask
+
+  // Loss, timeout and retransmit with contributors running past the window
+  task automatic run_loss();
+    int unsigned base;
+    int unsigned hole;
+    int unsigned partial;
+    int          group_size;
+    longint      reports_before;
+    group_size = 6;
+    base = 32'h0345_6780;
+    hole = seq_add(base, 8);
+    partial = seq_add(base, 11);
+    start_engine(group_size, base, 48);
+    scoreboard.deadline_checks = 1'b1;
+
+    // hold back one whole packet and half of another
+    skip_slot[slot_index(hole, 1)] = 1'b1;
+    withheld_slot[slot_index(hole, 1)] = 1'b1;
+    skip_slot[slot_index(partial, 4)] = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      beat_t item;
+      item.salt = current_salt;
+      item.mode = data_mode[1:0];
+      item.corrupt = 1'b0;
+      item.desc = make_desc(partial, 4, k);
+      sender.push_beat(random_below(PORTS), item);
+    end
+    generate_sequences(base, WINDOW + 8, group_size, 1'b1);
+    while (scoreboard.next_seq != hole && error_count < ERROR_STOP) begin
+      @(posedge clk_core);
+    end
+
+    // run past the window while the hole holds it
+    $display("[%s] cycle %0d: window held at %0d, contributors run past it", test_name, scoreboard.cycle, hole);
+    generate_sequences(seq_add(base, WINDOW + 8), 12, group_size, 1'b0);
+    wait_sender_empty(4000);
+    if (scoreboard.next_seq != hole) begin
+      fail("window moved past the missing packet");
+    end
+
+    // send the lost packet again; the sequences beyond the window must all be reported after one timeout
+    reports_before = scoreboard.reports;
+    withheld_slot.delete();
+    sender.push_packet(0, hole, 1, current_salt, data_mode, 0);
+    wait_results(seq_add(hole, WINDOW + 12), 8000);
+    if (scoreboard.reports - reports_before < 12) begin
+      fail($sformatf("only %0d reports after the lost packet came back, expected one per dropped sequence",
+                     scoreboard.reports - reports_before));
+    end
+    skip_slot.delete();
+    scoreboard.deadline_checks = 1'b0;
+    check_counters();
+  endtask
+
+  // Window edges, the sequence wrap, duplicates and beats without a matching credit
+  task automatic run_edges();
+    int unsigned base;
+    int unsigned stuck;
+    int unsigned straddle;
+    int          group_size;
+    beat_t       item;
+    bit          reported;
+    longint      ingress_drops;
+    group_size = 4;
+    base = 32'h0FFF_FFD8;
+    stuck = seq_add(base, 10);
+    straddle = seq_add(stuck, WINDOW);
+    start_engine(group_size, base, 20);
+    scoreboard.deadline_checks = 1'b1;
+    item.salt = current_salt;
+    item.mode = data_mode[1:0];
+    item.corrupt = 1'b0;
+
+    // send a copy before its sequence is complete
+    for (int c = 0; c < 2; c++) begin
+      skip_slot[slot_index(seq_add(base, 2), c)] = 1'b1;
+      sender.push_packet(c, seq_add(base, 2), c, current_salt, data_mode, 0);
+    end
+    item.desc = make_desc(seq_add(base, 2), 1, 5);
+    sender.push_beat(1, item);
+    wait_sender_empty(400);
+    generate_sequences(base, 10, group_size, 1'b1);
+    wait_results(stuck, 3000);
+    skip_slot.delete();
+
+    // hold the window at a hole whose packet is withheld
+    $display("[%s] cycle %0d: window held at %0d", test_name, scoreboard.cycle, stuck);
+    skip_slot[slot_index(stuck, 3)] = 1'b1;
+    withheld_slot[slot_index(stuck, 3)] = 1'b1;
+
+    // fill the window up to B+63 with uncredited and wrong-bank beats among them
+    fork
+      generate_sequences(stuck, WINDOW, group_size, 1'b1);
+    join_none
+    wait_cycles(50);
+    sender.inject_uncredited(0);
+    sender.inject_uncredited(1);
+    sender.inject_wrong_bank(3);
+    wait_cycles(40);
+    sender.inject_uncredited(2);
+    sender.inject_wrong_bank(0);
+
+    // send a copy while its sequence is reduced
+    while (!scoreboard.seq_certainly_complete(seq_add(stuck, 1)) && error_count < ERROR_STOP) begin
+      @(posedge clk_core);
+    end
+    item.desc = make_desc(seq_add(stuck, 1), 0, 7);
+    sender.push_beat(1, item);
+    while (generators_running > 0) begin
+      @(posedge clk_core);
+    end
+    wait_sender_empty(3000);
+
+    // send a copy after its sequence was sent, beats of contributors beyond N and the first beats for B+64
+    item.desc = make_desc(seq_add(base, 9), 0, 0);
+    sender.push_beat(2, item);
+    item.desc = make_desc(seq_add(stuck, 1), group_size, 0);
+    sender.push_beat(3, item);
+    item.desc = make_desc(seq_add(stuck, 1), 200, 3);
+    sender.push_beat(0, item);
+    for (int k = 0; k < 6; k++) begin
+      item.desc = make_desc(straddle, 2, k);
+      sender.push_beat(k % PORTS, item);
+    end
+    wait_sender_empty(200);
+    if (sender.uncredited_sent != 3 || sender.wrong_bank_sent != 2) begin
+      fail($sformatf("bench sent %0d uncredited and %0d wrong-bank beats, expected 3 and 2", sender.uncredited_sent,
+                     sender.wrong_bank_sent));
+    end
+    if (scoreboard.next_seq != stuck) begin
+      fail("window moved past the withheld packet");
+    end
+
+    // release the hole; B+64 enters when B advances and gets the rest of its beats
+    withheld_slot.delete();
+    sender.push_packet(2, stuck, 3, current_salt, data_mode, 0);
+    while (scoreboard.next_seq == stuck && error_count < ERROR_STOP) begin
+      @(posedge clk_core);
+    end
+    for (int c = 0; c < group_size; c++) begin
+      if (c == 2) begin
+        for (int k = 6; k < BEATS_PER_PACKET; k++) begin
+          item.desc = make_desc(straddle, 2, k);
+          sender.push_beat(k % PORTS, item);
+        end
+      end else begin
+        sender.push_packet(c, straddle, c, current_salt, data_mode, 0);
+      end
+    end
+    wait_results(seq_add(straddle, 1), 8000);
+
+    // expect B+64 reported with contributor 2 missing, finally alone
+    reported = 1'b0;
+    foreach (report_log[i]) begin
+      if (32'(report_log[i][35:8]) == straddle) begin
+        if (!report_log[i][2]) begin
+          fail($sformatf("sequence %0d reported with missing %b, without contributor 2", straddle, report_log[i][7:0]));
+        end
+        if (report_log[i][7:0] == 8'b0000_0100) begin
+          reported = 1'b1;
+        end
+      end
+    end
+    if (!reported) begin
+      fail($sformatf("sequence %0d, cut at the window edge, never reported with contributor 2 alone missing", straddle));
+    end
+
+    // send a copy after the sequence was sent
+    item.desc = make_desc(straddle, 0, 0);
+    sender.push_beat(3, item);
+    wait_sender_empty(100);
+    if (scoreboard.drop_bank_uncertain != 0) begin
+      fail($sformatf("bench left %0d beats with an open outcome", scoreboard.drop_bank_uncertain));
+    end
+    ingress_drops = scoreboard.drop_ingress_expected;
+    if (ingress_drops != 5) begin
+      fail($sformatf("pins show %0d beats without a matching credit, expected 5", ingress_drops));
+    end
+    skip_slot.delete();
+    scoreboard.deadline_checks = 1'b0;
+    check_counters();
+  endtask
+
+  // Special values through the ordered sum
+  task automatic run_fp();
+    int unsigned base;
+    base = 32'h0000_1005;
+    data_mode = MODE_SPECIAL;
+    start_engine(5, base, 1024);
+    generate_sequences(base, 40, 5, 1'b1);
+    wait_results(seq_add(base, 40), 6000);
+    check_counters();
+  endtask
+
+  // Core reset alone in mid-traffic, then traffic again from BASE_SEQ
+  task automatic run_core_reset();
+    int unsigned base;
+    logic [31:0] status;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    int          accept_cycles;
+    base = 32'h0765_4320;
+    start_engine(4, base, 1024);
+    fork
+      generate_sequences(base, 400, 4, 1'b1);
+    join_none
+    wait_cycles(600);
+
+    // a new timeout in the register only; the end of the reset loads it
+    register_write(REG_TIMEOUT, 12);
+    scoreboard.timeout = 12;
+    core_reset_assert(6, 1'b0);
+
+    // access the registers in the first cycle after the pin rises, while the core is still in reset
+    @(posedge clk_axil);
+    $display("[%s] cycle %0d: core reset pin released, APPLY and a STATUS read start", test_name, scoreboard.cycle);
+    fork
+      axil_write_raw(REG_CONTROL, 32'h3, 4'hF, write_response);
+      begin
+        logic [31:0] data;
+        axil_read_raw(REG_STATUS, data, read_response, accept_cycles);
+        status = data;
+      end
+    join
+    if (write_response !== RESP_OKAY || read_response !== RESP_OKAY) begin
+      fail($sformatf("accesses after the reset answered %b and %b", write_response, read_response));
+    end
+    wait_link_up(200);
+
+    // resume from BASE_SEQ with a hole that the timeout must report
+    scoreboard.deadline_checks = 1'b1;
+    skip_slot[slot_index(seq_add(base, 5), 2)] = 1'b1;
+    generate_sequences(base, 40, 4, 1'b1);
+    wait_results(seq_add(base, 40), 6000);
+    skip_slot.delete();
+    scoreboard.deadline_checks = 1'b0;
+    if (scoreboard.reports == 0) begin
+      fail("no hole report after the core reset");
+    end
+    expect_register(REG_TIMEOUT, 12, "TIMEOUT");
+    expect_register(REG_BASE_SEQ, base, "BASE_SEQ");
+    check_counters();
+  endtask
+
+  // AXI reset alone in mid-traffic; the registers return the configuration in use
+  task automatic run_axil_reset();
+    int unsigned base;
+    int          count;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          accept_cycles;
+    base = 32'h00AA_0002;
+    count = 200;
+    start_engine(4, base, 1000);
+    fork
+      generate_sequences(base, count, 4, 1'b1);
+    join_none
+    wait_cycles(400);
+
+    // write registers that differ from the core copy
+    register_write(REG_GROUP_SIZE, 6);
+    register_write(REG_TIMEOUT, 2000);
+    register_write(REG_BASE_SEQ, 32'h0000_1234);
+    @(negedge clk_core);
+    rst_axil_n = 1'b0;
+    repeat (12) @(negedge clk_core);
+    rst_axil_n = 1'b1;
+
+    // read in the first cycle after the pin rises; the port takes it once its logic runs again
+    @(posedge clk_axil);
+    axil_read_raw(REG_GROUP_SIZE, data, response, accept_cycles);
+    $display("[%s] cycle %0d: read started after the AXI reset taken at edge %0d", test_name, scoreboard.cycle,
+             accept_cycles);
+    if (accept_cycles < 0) begin
+      fail("read started in the first cycle after the AXI reset was not accepted");
+    end
+    if (response !== RESP_OKAY || data !== 32'd4) begin
+      fail($sformatf("GROUP_SIZE reads %h (%b) after the AXI reset, expected 4", data, response));
+    end
+    expect_register(REG_CONTROL, 32'h1, "CONTROL");
+    expect_register(REG_BASE_SEQ, base, "BASE_SEQ");
+    expect_register(REG_TIMEOUT, 1000, "TIMEOUT");
+    expect_register(REG_STATUS, 32'h7, "STATUS");
+
+    // apply one field afterwards
+    register_write(REG_TIMEOUT, 1500);
+    register_write(REG_CONTROL, 32'h3);
+    scoreboard.timeout = 1500;
+    expect_register(REG_TIMEOUT, 1500, "TIMEOUT");
+    expect_register(REG_GROUP_SIZE, 4, "GROUP_SIZE");
+    wait_results(seq_add(base, count), 8000);
+    check_counters();
+  endtask
+
+  // Each reset under pending handshakes on every port
+  task automatic run_reset_handshake();
+    int unsigned base;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          accept_cycles;
+    int          waited;
+    base = 32'h0200_0000;
+
+    // reset the core with beats credited, credits held and a request waiting
+    start_engine(4, base, 8);
+    rtx_ready_mode = READY_NEVER;
+    skip_slot[slot_index(seq_add(base, 3), 1)] = 1'b1;
+    fork
+      generate_sequences(base, 120, 4, 1'b1);
+    join_none
+    waited = 0;
+    while ((rtx_valid !== 1'b1 || ing_credit == '0) && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (rtx_valid !== 1'b1) begin
+      fail("no retransmit request pending before the core reset");
+    end
+    sender.follow_link = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      sender.inject_uncredited(p);
+    end
+    replication.stray_credits = 3;
+    core_reset_pulse(8, 1'b1);
+    sender.follow_link = 1'b1;
+    rtx_ready_mode = READY_ALWAYS;
+    skip_slot.delete();
+
+    // keep credits scarce after the reset, so that a counted stray credit would show
+    replication.return_delay = 30;
+    wait_link_up(200);
+    fork
+      generate_sequences(base, 24, 4, 1'b1);
+    join_none
+    wait_cycles(200);
+    replication.return_delay = 4;
+
+    // reset the AXI port with a write response, a read response and a further write and read waiting
+    @(posedge clk_axil);
+    s_axil_awvalid <= 1'b1;
+    s_axil_awaddr <= REG_TIMEOUT;
+    s_axil_wvalid <= 1'b1;
+    s_axil_wdata <= 32'd77;
+    s_axil_wstrb <= 4'hF;
+    s_axil_bready <= 1'b0;
+    s_axil_arvalid <= 1'b1;
+    s_axil_araddr <= REG_ID;
+    s_axil_rready <= 1'b0;
+    waited = 0;
+    while ((s_axil_bvalid !== 1'b1 || s_axil_rvalid !== 1'b1) && waited < AXI_WAIT_LIMIT) begin
+      @(posedge clk_axil);
+      waited++;
+      if (s_axil_awready === 1'b1) begin
+        s_axil_awaddr <= REG_BASE_SEQ;
+      end
+      if (s_axil_wready === 1'b1) begin
+        s_axil_wdata <= 32'd99;
+      end
+      if (s_axil_arready === 1'b1) begin
+        s_axil_araddr <= REG_GROUP_SIZE;
+      end
+    end
+    if (s_axil_bvalid !== 1'b1 || s_axil_rvalid !== 1'b1) begin
+      fail("write and read responses not both pending before the AXI reset");
+    end
+    repeat (3) @(posedge clk_axil);
+    @(negedge clk_core);
+    rst_axil_n = 1'b0;
+    repeat (12) @(negedge clk_core);
+    rst_axil_n = 1'b1;
+
+    // the master leaves reset with the engine's port and starts a read at once
+    @(posedge clk_axil);
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid <= 1'b0;
+    axil_read_raw(REG_TIMEOUT, data, response, accept_cycles);
+    if (accept_cycles < 0) begin
+      fail("read started in the first cycle after the AXI reset was not accepted");
+    end
+    if (response !== RESP_OKAY || data !== 32'd8) begin
+      fail($sformatf("TIMEOUT reads %0d (%b) after the AXI reset, expected the core's 8", data, response));
+    end
+    expect_register(REG_BASE_SEQ, base, "BASE_SEQ");
+    wait_results(seq_add(base, 24), 6000);
+    check_counters();
+  endtask
+
+  // Register map, strobes, same-cycle access, idle engine and an apply in mid-traffic
+  task automatic run_config();
+    int unsigned base;
+    int unsigned other_base;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    longint      reports_before;
+    base = 32'h0050_0000;
+    other_base = 32'h0060_0003;
+
+    // check reset values
+    expect_register(REG_ID, 32'h524F_4201, "ID");
+    expect_register(REG_CONTROL, 32'h0, "CONTROL");
+    expect_register(REG_GROUP_SIZE, 32'h4, "GROUP_SIZE");
+    expect_register(REG_BASE_SEQ, 32'h0, "BASE_SEQ");
+    expect_register(REG_TIMEOUT, 32'd1024, "TIMEOUT");
+    expect_register(REG_NEXT_SEQ, 32'h0, "NEXT_SEQ");
+    expect_register(REG_SEEN_SEQ, 32'h0, "SEEN_SEQ");
+    expect_register(REG_DROP_BANK, 32'h0, "DROP_BANK");
+    expect_register(REG_DROP_INGRESS, 32'h0, "DROP_INGRESS");
+    expect_register(REG_HOLE_REPORTS, 32'h0, "HOLE_REPORTS");
+    expect_register(REG_RESULTS, 32'h0, "RESULTS");
+    register_read(REG_STATUS, data);
+    if (data !== {29'd0, egr_link_up, 2'b00}) begin
+      fail($sformatf("STATUS reads %h before enable with egr_link_up %b", data, egr_link_up));
+    end
+
+    // access addresses outside the map
+    register_read(12'h030, data, RESP_SLVERR);
+    if (data !== 32'h0) begin
+      fail($sformatf("unmapped read returned %h", data));
+    end
+    register_read(12'hFFC, data, RESP_SLVERR);
+    register_read(12'h800, data, RESP_SLVERR);
+    register_write(12'h030, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+    register_write(12'h400, 32'h1, 4'hF, RESP_SLVERR);
+
+    // write read-only registers, which ignore it
+    register_write(REG_ID, 32'h0);
+    register_write(REG_RESULTS, 32'h1234);
+    register_write(REG_STATUS, 32'h7);
+    expect_register(REG_ID, 32'h524F_4201, "ID");
+    expect_register(REG_RESULTS, 32'h0, "RESULTS");
+
+    // check field widths
+    register_write(REG_BASE_SEQ, 32'hFFFF_FFFF);
+    expect_register(REG_BASE_SEQ, 32'h0FFF_FFFF, "BASE_SEQ");
+    register_write(REG_TIMEOUT, 32'hFFFF_ABCD);
+    expect_register(REG_TIMEOUT, 32'h0000_ABCD, "TIMEOUT");
+    register_write(REG_CONTROL, 32'h2);
+    expect_register(REG_CONTROL, 32'h0, "CONTROL");
+    wait_cycles(80);
+    if (ing_link_up !== 1'b0) begin
+      fail("APPLY without ENABLE raised ing_link_up");
+    end
+
+    // write group sizes outside 4 to 8, which are ignored
+    register_write(REG_GROUP_SIZE, 8);
+    expect_register(REG_GROUP_SIZE, 8, "GROUP_SIZE");
+    register_write(REG_GROUP_SIZE, 3);
+    expect_register(REG_GROUP_SIZE, 8, "GROUP_SIZE");
+    register_write(REG_GROUP_SIZE, 9);
+    expect_register(REG_GROUP_SIZE, 8, "GROUP_SIZE");
+    register_write(REG_GROUP_SIZE, 0);
+    expect_register(REG_GROUP_SIZE, 8, "GROUP_SIZE");
+    register_write(REG_GROUP_SIZE, 5);
+    expect_register(REG_GROUP_SIZE, 5, "GROUP_SIZE");
+
+    // write with byte strobes
+    register_write(REG_BASE_SEQ, 32'h0AAA_AAAA);
+    register_write(REG_BASE_SEQ, 32'h0555_5555, 4'b0101);
+    expect_register(REG_BASE_SEQ, 32'h0A55_AA55, "BASE_SEQ");
+    register_write(REG_TIMEOUT, 32'h1234);
+    register_write(REG_TIMEOUT, 32'hABCD, 4'b0010);
+    expect_register(REG_TIMEOUT, 32'hAB34, "TIMEOUT");
+    register_write(REG_GROUP_SIZE, 6, 4'b0000);
+    expect_register(REG_GROUP_SIZE, 5, "GROUP_SIZE");
+
+    // present a write and a read of one register in the same cycle
+    old_value = 32'h0A55_AA55;
+    begin
+      int write_accept;
+      int read_accept;
+      bit write_done;
+      bit read_done;
+      int waited;
+      @(posedge clk_axil);
+      s_axil_awvalid <= 1'b1;
+      s_axil_awaddr <= REG_BASE_SEQ;
+      s_axil_wvalid <= 1'b1;
+      s_axil_wdata <= 32'h0000_0777;
+      s_axil_wstrb <= 4'hF;
+      s_axil_bready <= 1'b1;
+      s_axil_arvalid <= 1'b1;
+      s_axil_araddr <= REG_BASE_SEQ;
+      s_axil_rready <= 1'b1;
+      write_accept = -1;
+      read_accept = -1;
+      write_done = 1'b0;
+      read_done = 1'b0;
+      data = '0;
+      write_response = RESP_SLVERR;
+      read_response = RESP_SLVERR;
+      waited = 0;
+      while (!(write_done && read_done) && waited < AXI_WAIT_LIMIT) begin
+        @(posedge clk_axil);
+        waited++;
+        if (write_accept >= 0 && !write_done && s_axil_bvalid === 1'b1) begin
+          write_done = 1'b1;
+          write_response = s_axil_bresp;
+          s_axil_bready <= 1'b0;
+        end
+        if (read_accept >= 0 && !read_done && s_axil_rvalid === 1'b1) begin
+          read_done = 1'b1;
+          read_response = s_axil_rresp;
+          data = s_axil_rdata;
+          s_axil_rready <= 1'b0;
+        end
+        if (write_accept < 0 && s_axil_awready === 1'b1) begin
+          write_accept = waited;
+          s_axil_awvalid <= 1'b0;
+          s_axil_wvalid <= 1'b0;
+        end
+        if (read_accept < 0 && s_axil_arready === 1'b1) begin
+          read_accept = waited;
+          s_axil_arvalid <= 1'b0;
+        end
+      end
+      if (!write_done || !read_done || write_response !== RESP_OKAY || read_response !== RESP_OKAY) begin
+        fail("same-cycle write and read not both answered OKAY");
+      end
+      if (read_accept <= write_accept && data !== old_value) begin
+        fail($sformatf("read accepted %0d cycles after the write returned %h, expected the old %h",
+                       read_accept - write_accept, data, old_value));
+      end else if (read_accept > write_accept && data !== 32'h777) begin
+        fail($sformatf("read accepted after the write returned %h", data));
+      end
+      $display("[%s] same-cycle access: write taken after %0d cycles, read after %0d, read %h", test_name, write_accept,
+               read_accept, data);
+    end
+
+    // wait on an idle engine with a short timeout; nobody sent anything, so nothing is reported
+    start_engine(4, base, 10);
+    wait_cycles(3 * 16 * 11 + 64);
+    if (scoreboard.reports != 0) begin
+      fail("idle engine sent retransmit requests");
+    end
+
+    // send traffic with one hole, reported in time
+    scoreboard.deadline_checks = 1'b1;
+    skip_slot[slot_index(seq_add(base, 20), 1)] = 1'b1;
+    generate_sequences(base, 30, 4, 1'b1);
+    wait_results(seq_add(base, 30), 4000);
+    skip_slot.delete();
+    if (scoreboard.reports == 0) begin
+      fail("hole not reported");
+    end
+
+    // apply in mid-traffic; only TIMEOUT changes, here to 0, which stops reports
+    scoreboard.deadline_checks = 1'b0;
+    scoreboard.timing_checks = 1'b0;
+    skip_slot[slot_index(seq_add(base, 40), 2)] = 1'b1;
+    withheld_slot[slot_index(seq_add(base, 40), 2)] = 1'b1;
+    fork
+      generate_sequences(seq_add(base, 30), 30, 4, 1'b1);
+    join_none
+    wait_cycles(100);
+    register_write(REG_GROUP_SIZE, 6);
+    register_write(REG_BASE_SEQ, other_base);
+    register_write(REG_TIMEOUT, 0);
+    register_write(REG_CONTROL, 32'h3);
+    scoreboard.timeout = 0;
+    wait_cycles(64);
+    reports_before = scoreboard.reports;
+    wait_cycles(16 * 11 * 4);
+    if (scoreboard.reports != reports_before) begin
+      fail("retransmit requests sent with TIMEOUT 0");
+    end
+    expect_register(REG_GROUP_SIZE, 6, "GROUP_SIZE");
+    expect_register(REG_BASE_SEQ, other_base, "BASE_SEQ");
+
+    // set a timeout again, which reports the hole
+    withheld_slot.delete();
+    register_write(REG_TIMEOUT, 10);
+    register_write(REG_CONTROL, 32'h3);
+    scoreboard.timeout = 10;
+    wait_results(seq_add(base, 60), 4000);
+    skip_slot.delete();
+    if (scoreboard.reports == reports_before) begin
+      fail("hole not reported after TIMEOUT was set again");
+    end
+    scoreboard.timing_checks = 1'b1;
+    check_counters();
+
+    // reset the core, which takes the new group size and base
+    scoreboard.group_size = 6;
+    scoreboard.base_seq = other_base;
+    core_reset_pulse(6, 1'b0);
+    wait_link_up(200);
+    expect_register(REG_NEXT_SEQ, other_base, "NEXT_SEQ");
+    generate_sequences(other_base, 20, 6, 1'b1);
+    wait_results(seq_add(other_base, 20), 4000);
+    check_counters();
+  endtask
+
+  // Long stretches of rtx_ready low: every hole is still reported once there is room
+  task automatic rtx_stretch(input int unsigned first, input int count, input int holes, input int group_size,
+                             input int release_mode);
+    int unsigned sequence_number;
+    longint      latest;
+    longint      released;
+    longint      due;
+    int          earlier_reports [int];
+    rtx_ready_mode = READY_NEVER;
+    for (int i = 0; i < holes; i++) begin
+      sequence_number = seq_add(first, 4 + i);
+      skip_slot[slot_index(sequence_number, sequence_number % group_size)] = 1'b1;
+      earlier_reports[int'(sequence_number)] = scoreboard.report_count.exists(int'(sequence_number))
+                                      ? scoreboard.report_count[int'(sequence_number)] : 0;
+    end
+    generate_sequences(first, count, group_size, 1'b1);
+    wait_sender_empty(4000);
+
+    // hold ready low until every hole is past its deadline
+    latest = 0;
+    for (int i = 0; i < holes; i++) begin
+      sequence_number = seq_add(first, 4 + i);
+      due = scoreboard.first_seen[int'(sequence_number)];
+      if (scoreboard.entry_upper[int'(sequence_number)] > due) begin
+        due = scoreboard.entry_upper[int'(sequence_number)];
+      end
+      if (due > latest) begin
+        latest = due;
+      end
+    end
+    latest = latest + 64'(TICK_CYCLES * (scoreboard.timeout + 1) + 64 + 200);
+    while (scoreboard.cycle < latest) begin
+      @(posedge clk_core);
+      if (rtx_valid !== 1'b1 && scoreboard.cycle > latest - 100) begin
+        fail("no retransmit request waits while rtx_ready is low");
+        break;
+      end
+    end
+
+    // release and expect every hole within a few cycles each
+    rtx_ready_mode = release_mode;
+    released = scoreboard.cycle;
+    $display("[%s] cycle %0d: rtx_ready released after a stretch of %0d holes", test_name, released, holes);
+    wait_cycles((release_mode == READY_ALWAYS ? 8 : 32) * holes + 64);
+    for (int i = 0; i < holes; i++) begin
+      sequence_number = seq_add(first, 4 + i);
+      if (!scoreboard.report_count.exists(int'(sequence_number))
+          || scoreboard.report_count[int'(sequence_number)] == earlier_reports[int'(sequence_number)]) begin
+        fail($sformatf("hole in sequence %0d not reported after rtx_ready rose", sequence_number));
+      end
+    end
+    rtx_ready_mode = READY_ALWAYS;
+    wait_results(seq_add(first, count), 6000);
+    skip_slot.delete();
+  endtask
+
+  task automatic run_rtx_backpressure();
+    int unsigned base;
+    base = 32'h0444_4440;
+    start_engine(7, base, 40);
+    rtx_stretch(base, 32, 20, 7, READY_ALWAYS);
+    rtx_stretch(seq_add(base, 32), 16, 10, 7, READY_SOMETIMES);
+    check_counters();
+  endtask
+
+  // Select and run one test
+
+  initial begin
+    random_state = 64'h2545_F491_4F6C_DD1D;
+    current_salt = 1;
+    data_mode = MODE_NORMAL;
+    shuffle_percent = 25;
+    generator_stop = 1'b0;
+    generators_running = 0;
+    rtx_ready_mode = READY_ALWAYS;
+    agent_delay = 16;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+
+    // hold inputs idle and both resets asserted from the start
+    rst_core_n = 1'b0;
+    rst_axil_n = 1'b0;
+    rtx_ready = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_awprot = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_bready = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_arprot = '0;
+    s_axil_rready = 1'b0;
+
+    // release both resets between edges
+    repeat (12) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    rst_axil_n = 1'b1;
+    repeat (4) @(posedge clk_core);
+    $display("[%s] cycle %0d: out of reset, clock period %0.3f ns", test_name, scoreboard.cycle, period_ns);
+
+    case (test_name)
+      "workload":         run_workload(4, 32'h0000_0100);
+      "n8":               run_workload(8, 32'h00AB_CDE5);
+      "onebank":          run_onebank();
+      "loss":             run_loss();
+      "edges":            run_edges();
+      "fp":               run_fp();
+      "core_reset":       run_core_reset();
+      "axil_reset":       run_axil_reset();
+      "reset_handshake":  run_reset_handshake();
+      "config":           run_config();
+      "rtx_backpressure": run_rtx_backpressure();
+      default:            fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("[%s] cycle %0d: %0d beats sent, %0d results, %0d retransmit requests, %0d errors", test_name,
+             scoreboard.cycle, sender.credited_beats, scoreboard.results, scoreboard.reports, error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
