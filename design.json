@@ -23,6 +23,10 @@
     "rtl/rob_spine_pipe.sv",
     "rtl/rob_sram.sv",
     "rtl/rob_window.sv",
+    "rtl/rob_xbar_check.sv",
+    "rtl/rob_xbar_west.sv",
+    "rtl/rob_xbar_repeater.sv",
+    "rtl/rob_xbar_east.sv",
     "rtl/rob_xbar.sv"
   ],
   "inc": [],

@@ -23,6 +23,11 @@ set routing_layers M2-M7
 set top_layer M7
 set keepout_layer M7
 
+# Pins
+# The engine's own scan chains are stitched in strips along the north edge, so their ports are
+# spread over that edge in this order, west to east.
+set engine_scan_chains {32 33 34 35 36 37 38 39}
+
 # Power grid
 # M9 carries one VSS and one VDD strap every 50 um, centred at x = 5 + 50i and 30 + 50i, under
 # the columns of 16 um bumps; M8 crosses them every 25 um a net and M7 reaches down to the banks'
@@ -51,10 +56,28 @@ set extra_layer_rc {M8 8.4e-3 M9 8.9e-3}
 # Placement
 set place_density 0.60
 
-# Unit regions: place, instance patterns and width in um (the strip takes its whole area)
+# Unit regions
+# Each entry names a region, the instance patterns that it holds and where it lies: a width in um
+# at the west, centre or east end of the spine, the whole north-east strip, or the spine beside a
+# bank from one fraction of its width to another. The crossbar follows the ingress bus east, so
+# that no leg is longer than about 300 um: column 1 steers in the channel before its write pins,
+# the repeater stands before column 2, which steers beside its pins, and column 3 steers at the
+# centre, between the repeater and its two banks. The allocator and the credit check stay at the
+# west end with the ingress, whose request, credit and port registers they use. Each spine
+# column's pipelines sit by its banks' result pins, and the half and final registers between the
+# columns and the east end.
 set unit_regions {
-  west   {u_ingress.*}           24
-  centre {u_alloc.* u_xbar.u_seen.*} 40
-  east   {u_egress.* u_rtx.*}    30
-  strip  {u_csr.*}               0
+  column1  {u_xbar.g_slice[1].* u_xbar.g_slice[5].*} {u_bank0 0.92 1.18}
+  west     {u_ingress.* u_alloc.* u_xbar.u_check.*} 40
+  spine0   {u_spine.g_column[0].*} {u_bank0 0.40 0.90}
+  repeater {u_xbar.u_repeater.*} {u_bank1 0.38 0.58}
+  spine1   {u_spine.g_column[1].*} {u_bank1 0.60 0.85}
+  column2  {u_xbar.g_slice[2].* u_xbar.g_slice[6].*} {u_bank2 0.10 0.36}
+  centre   {u_xbar.g_slice[3].* u_xbar.g_slice[7].* u_xbar.u_seen.* u_spine.centre_*
+            u_spine.tick_count*} 40
+  spine2   {u_spine.g_column[2].* u_spine.g_half[0].*} {u_bank2 0.66 0.95}
+  spine3   {u_spine.g_column[3].*} {u_bank3 0.60 1.00}
+  spine7   {u_spine.g_half[1].* u_spine.u_return_final.* u_spine.u_hole_final.*} {u_bank7 0.55 0.95}
+  east     {u_egress.* u_rtx.*} 40
+  strip    {u_csr.*} 0
 }

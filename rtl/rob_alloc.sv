@@ -9,7 +9,7 @@ module rob_alloc
   // request counts from the ingress request register
   input  logic [PORTS*BANKS*REQUEST_BITS-1:0] request,
 
-  // grant register, and the same grants lined up with the centre register
+  // grant register, and the same grants three cycles later for the crossbar
   output logic [PORTS*BANKS-1:0]              grant,
   output logic [PORTS*BANKS-1:0]              select
 );
@@ -21,13 +21,15 @@ module rob_alloc
   // of matching m+1. Its slot-1 match assumes the slot-2 match took every
   // bank, so the two together never exceed its count.
 
-  // grant register to centre register: credit register, two cycles at
-  // the port, port register and centre register
-  localparam int SELECT_AGE = 5;
+  // grant register to the select output: credit register and two cycles
+  // at the port, so that the crossbar's own select registers line up with
+  // the port registers
+  localparam int SELECT_AGE = 3;
 
   // grants that the count in use cannot show, besides the grant register:
-  // the count comes from ing_req through the ingress, centre and flag
-  // registers, and a grant takes two cycles to reach the credit pins
+  // the count comes from ing_req through the ingress, count and flag
+  // registers, and a grant takes two cycles to reach the credit pins; the
+  // grant ages serve both, so this may not exceed SELECT_AGE
   localparam int SUMMED_AGE = 3;
 
   logic [REQUEST_BITS-1:0] request_q [PORTS][BANKS];
@@ -52,6 +54,12 @@ module rob_alloc
   logic [BANKS-1:0]        pick       [PORTS];
   logic [BANKS-1:0]        early_taken;
   logic [BANKS-1:0]        port_grant [PORTS];
+  logic                    reset_n;
+
+  // unit reset register
+  always_ff @(posedge clk_core) begin
+    reset_n <= rst_n;
+  end
 
   // lowest candidate at or above the mask, else lowest candidate
   function automatic logic [BANKS-1:0] round_robin(input logic [BANKS-1:0] candidates,
@@ -80,7 +88,7 @@ module rob_alloc
          | ({BANKS{onehot[2]}} & value2) | ({BANKS{onehot[3]}} & value3);
   endfunction
 
-  // register the counts at the centre
+  // register the counts
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < PORTS; p++) begin
       for (int b = 0; b < BANKS; b++) begin
@@ -116,7 +124,7 @@ module rob_alloc
   assign next_port = {first_port[2:0], first_port[3]};
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       first_port <= 4'b0001;
     end else begin
       first_port <= next_port;
@@ -177,7 +185,7 @@ module rob_alloc
 
   // register picks and grants
   always_ff @(posedge clk_core) begin
-    if (!rst_n || !link_up) begin
+    if (!reset_n || !link_up) begin
       early_pick[0] <= '0;
       early_pick[1] <= '0;
       for (int s = 0; s < PORTS; s++) begin
@@ -199,7 +207,7 @@ module rob_alloc
 
   // age grants
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int a = 0; a < SELECT_AGE; a++) begin
         for (int p = 0; p < PORTS; p++) begin
           grant_age[a][p] <= '0;
@@ -218,7 +226,7 @@ module rob_alloc
   // Turn bank priority every cycle, each slot two banks apart, so that
   // first choices of the slots rarely meet.
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int s = 0; s < PORTS; s++) begin
         bank_mask[s] <= BANKS'('1) << (2 * s);
       end
@@ -239,12 +247,12 @@ module rob_alloc
 
   // one credit per port and per bank in a cycle
   for (genvar p = 0; p < PORTS; p++) begin : g_port_check
-    assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) $onehot0(grant_q[p]))
+    assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) $onehot0(grant_q[p]))
       else $error("two credits for port %0d in one cycle", p);
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
-    assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
                      $onehot0({grant_q[3][b], grant_q[2][b], grant_q[1][b], grant_q[0][b]}))
       else $error("two credits for bank %0d in one cycle", b);
   end

@@ -44,10 +44,16 @@ module rob_egress
   logic [SEQUENCE_BITS-1:0]     out_seq;
   logic [BEAT_INDEX_BITS-1:0]   out_beat;
   logic                         port_clk;
+  logic                         reset_n;
+
+  // unit reset register
+  always_ff @(posedge clk_core) begin
+    reset_n <= rst_n;
+  end
 
   // raise the link a few cycles after reset
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       link_count <= '0;
       egr_link_up <= 1'b0;
     end else if (!egr_link_up) begin
@@ -58,7 +64,7 @@ module rob_egress
 
   // register returned credits
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       credit_in <= 1'b0;
     end else begin
       credit_in <= egr_credit & egr_link_up;
@@ -68,7 +74,7 @@ module rob_egress
   // Take the base in the first enabled cycle, because the enable and the
   // base of the core copy change at the same edge.
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       started <= 1'b0;
     end else begin
       started <= cfg_enable;
@@ -85,7 +91,7 @@ module rob_egress
   assign pull_now = started & ((credits != '0) | credit_in) & (sequence_open | ready_seen[sequence_b[2:0]]);
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       credits <= '0;
     end else begin
       credits <= credits + CREDIT_BITS'(credit_in) - CREDIT_BITS'(pull_now);
@@ -93,7 +99,7 @@ module rob_egress
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n || !started) begin
+    if (!reset_n || !started) begin
       sequence_b <= cfg_base_seq;
       pull_beat <= '0;
       sequence_open <= 1'b0;
@@ -107,7 +113,7 @@ module rob_egress
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       pull <= '0;
     end else begin
       pull <= BANKS'(pull_now) << sequence_b[2:0];
@@ -116,7 +122,7 @@ module rob_egress
 
   // report the next sequence
   always_ff @(posedge clk_core) begin
-    if (!rst_n || !started) begin
+    if (!reset_n || !started) begin
       next_seq <= '0;
     end else begin
       next_seq <= sequence_b;
@@ -126,7 +132,7 @@ module rob_egress
   // Results come back in pull order, so the port register counts the
   // descriptor itself.
   always_ff @(posedge clk_core) begin
-    if (!rst_n || !started) begin
+    if (!reset_n || !started) begin
       out_seq <= cfg_base_seq;
       out_beat <= '0;
     end else if (return_valid) begin
@@ -140,7 +146,7 @@ module rob_egress
   // egress port register
   rob_clock_gate u_port_gate (
     .clk         (clk_core),
-    .enable      (return_valid | ~rst_n),
+    .enable      (return_valid | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
@@ -153,7 +159,7 @@ module rob_egress
   assign egr_desc[DESC_BITS-1:SEQUENCE_BITS+BEAT_INDEX_BITS] = '0;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       egr_valid <= 1'b0;
       result_sent <= 1'b0;
     end else begin
@@ -163,7 +169,7 @@ module rob_egress
   end
 
   // hold no more credits than the counter can count
-  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(credit_in && credits == '1))
+  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) !(credit_in && credits == '1))
     else $error("egress credit counter overflow");
 
 endmodule

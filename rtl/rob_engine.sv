@@ -55,9 +55,10 @@ module rob_engine
   output logic [SCAN_CHAINS-1:0]         scan_out
 );
 
-  // synchronized resets
+  // synchronized resets, and the core reset of the register block
   logic core_rst_n;
   logic axil_rst_n;
+  logic csr_core_rst_n;
 
   // core copy of the configuration
   logic                                  cfg_enable;
@@ -65,7 +66,7 @@ module rob_engine
   logic [SEQUENCE_BITS-1:0]              cfg_base_seq;
   logic [15:0]                           cfg_timeout;
 
-  // ingress to the centre
+  // ingress to the crossbar
   logic [PORTS-1:0]                      beat_valid;
   logic [PORTS-1:0][BEAT_BITS-1:0]       beat_data;
   logic [PORTS-1:0][DESC_BITS-1:0]       beat_desc;
@@ -73,14 +74,18 @@ module rob_engine
   logic [PORTS*BANKS-1:0]                grant;
   logic [PORTS*BANKS-1:0]                select;
 
-  // bank ports
+  // centre copy of the configuration
+  logic                                  centre_enable;
+  logic [SEQUENCE_BITS-1:0]              centre_base_seq;
+
+  // bank ports, configuration shared by the two banks of a column
   logic [BANKS-1:0]                      bank_rst_n;
-  logic                                  bank_enable;
-  logic [3:0]                            bank_group_size;
-  logic [SEQUENCE_BITS-1:0]              bank_base_seq;
-  logic [15:0]                           bank_timeout;
-  logic [SEQUENCE_BITS-1:0]              bank_seen_seq;
-  logic                                  bank_tick;
+  logic [BANKS/2-1:0]                    column_enable;
+  logic [BANKS/2-1:0][3:0]               column_group_size;
+  logic [BANKS/2-1:0][SEQUENCE_BITS-1:0] column_base_seq;
+  logic [BANKS/2-1:0][15:0]              column_timeout;
+  logic [BANKS/2-1:0][SEQUENCE_BITS-1:0] column_seen_seq;
+  logic [BANKS/2-1:0]                    column_tick;
   logic [BANKS-1:0]                      bank_wr_valid;
   logic [BANKS-1:0][BEAT_BITS-1:0]       bank_wr_data;
   logic [BANKS-1:0][DESC_BITS-1:0]       bank_wr_desc;
@@ -111,6 +116,9 @@ module rob_engine
   logic [2:0]                            drop_ingress_count;
   logic                                  hole_sent;
   logic                                  result_sent;
+  logic                                  status_link_up;
+  logic [SEQUENCE_BITS-1:0]              status_seen_seq;
+  logic [2:0]                            status_drop_ingress;
 
   // synchronize resets
   rob_reset_sync u_core_reset (
@@ -126,6 +134,12 @@ module rob_engine
     .test_mode   (test_mode),
     .rst_sync_n  (axil_rst_n)
   );
+
+  // Give the register block's core side its own reset register, like
+  // every unit of the core domain.
+  always_ff @(posedge clk_core) begin
+    csr_core_rst_n <= core_rst_n;
+  end
 
   // registers
   rob_csr u_csr (
@@ -149,18 +163,18 @@ module rob_engine
     .s_axil_rdata       (s_axil_rdata),
     .s_axil_rresp       (s_axil_rresp),
     .clk_core           (clk_core),
-    .core_rst_n         (core_rst_n),
+    .core_rst_n         (csr_core_rst_n),
     .scan_en            (scan_en),
     .cfg_enable         (cfg_enable),
     .cfg_group_size     (cfg_group_size),
     .cfg_base_seq       (cfg_base_seq),
     .cfg_timeout        (cfg_timeout),
-    .ing_link_up        (ing_link_up),
+    .ing_link_up        (status_link_up),
     .egr_link_up        (egr_link_up),
     .next_seq           (next_seq),
-    .seen_seq           (seen_seq),
+    .seen_seq           (status_seen_seq),
     .drop_bank_count    (drop_bank_count),
-    .drop_ingress_count (drop_ingress_count),
+    .drop_ingress_count (status_drop_ingress),
     .hole_sent          (hole_sent),
     .result_sent        (result_sent)
   );
@@ -181,7 +195,7 @@ module rob_engine
     .beat_desc     (beat_desc),
     .request       (request),
     .grant         (grant),
-    .banks_enabled (bank_enable)
+    .banks_enabled (column_enable[0])
   );
 
   // credit allocator
@@ -199,8 +213,8 @@ module rob_engine
     .clk_core     (clk_core),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
-    .cfg_enable   (cfg_enable),
-    .cfg_base_seq (cfg_base_seq),
+    .cfg_enable   (centre_enable),
+    .cfg_base_seq (centre_base_seq),
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),
     .beat_desc    (beat_desc),
@@ -214,39 +228,46 @@ module rob_engine
 
   // spine pipelines
   rob_spine_pipe u_spine (
-    .clk_core          (clk_core),
-    .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
-    .cfg_enable        (cfg_enable),
-    .cfg_group_size    (cfg_group_size),
-    .cfg_base_seq      (cfg_base_seq),
-    .cfg_timeout       (cfg_timeout),
-    .seen_seq          (seen_seq),
-    .bank_rst_n        (bank_rst_n),
-    .bank_enable       (bank_enable),
-    .bank_group_size   (bank_group_size),
-    .bank_base_seq     (bank_base_seq),
-    .bank_timeout      (bank_timeout),
-    .bank_seen_seq     (bank_seen_seq),
-    .bank_tick         (bank_tick),
-    .pull              (egress_pull),
-    .hole_poll         (hole_poll),
-    .bank_pull         (bank_pull),
-    .bank_hole_pull    (bank_hole_pull),
-    .bank_result_ready (bank_result_ready),
-    .bank_rd_valid     (bank_rd_valid),
-    .bank_rd_data      (bank_rd_data),
-    .bank_hole_valid   (bank_hole_valid),
-    .bank_hole_seq     (bank_hole_seq),
-    .bank_hole_missing (bank_hole_missing),
-    .bank_drop         (bank_drop),
-    .ready_seen        (ready_seen),
-    .return_valid      (return_valid),
-    .return_data       (return_data),
-    .hole_valid        (hole_valid),
-    .hole_seq          (hole_seq),
-    .hole_missing      (hole_missing),
-    .drop_count        (drop_bank_count)
+    .clk_core            (clk_core),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .cfg_enable          (cfg_enable),
+    .cfg_group_size      (cfg_group_size),
+    .cfg_base_seq        (cfg_base_seq),
+    .cfg_timeout         (cfg_timeout),
+    .centre_enable       (centre_enable),
+    .centre_base_seq     (centre_base_seq),
+    .seen_seq            (seen_seq),
+    .bank_rst_n          (bank_rst_n),
+    .column_enable       (column_enable),
+    .column_group_size   (column_group_size),
+    .column_base_seq     (column_base_seq),
+    .column_timeout      (column_timeout),
+    .column_seen_seq     (column_seen_seq),
+    .column_tick         (column_tick),
+    .pull                (egress_pull),
+    .hole_poll           (hole_poll),
+    .bank_pull           (bank_pull),
+    .bank_hole_pull      (bank_hole_pull),
+    .bank_result_ready   (bank_result_ready),
+    .bank_rd_valid       (bank_rd_valid),
+    .bank_rd_data        (bank_rd_data),
+    .bank_hole_valid     (bank_hole_valid),
+    .bank_hole_seq       (bank_hole_seq),
+    .bank_hole_missing   (bank_hole_missing),
+    .bank_drop           (bank_drop),
+    .ready_seen          (ready_seen),
+    .return_valid        (return_valid),
+    .return_data         (return_data),
+    .hole_valid          (hole_valid),
+    .hole_seq            (hole_seq),
+    .hole_missing        (hole_missing),
+    .drop_count          (drop_bank_count),
+    .link_up             (ing_link_up),
+    .drop_ingress_count  (drop_ingress_count),
+    .status_link_up      (status_link_up),
+    .status_seen_seq     (status_seen_seq),
+    .status_drop_ingress (status_drop_ingress)
   );
 
   // egress sequencer
@@ -290,12 +311,12 @@ module rob_engine
     .clk_core       (clk_core),
     .rst_n          (bank_rst_n[0]),
     .bank_id        (3'd0),
-    .cfg_enable     (bank_enable),
-    .cfg_group_size (bank_group_size),
-    .cfg_base_seq   (bank_base_seq),
-    .cfg_timeout    (bank_timeout),
-    .seen_seq       (bank_seen_seq),
-    .timer_tick     (bank_tick),
+    .cfg_enable     (column_enable[0]),
+    .cfg_group_size (column_group_size[0]),
+    .cfg_base_seq   (column_base_seq[0]),
+    .cfg_timeout    (column_timeout[0]),
+    .seen_seq       (column_seen_seq[0]),
+    .timer_tick     (column_tick[0]),
     .wr_valid       (bank_wr_valid[0]),
     .wr_data        (bank_wr_data[0]),
     .wr_desc        (bank_wr_desc[0]),
@@ -318,12 +339,12 @@ module rob_engine
     .clk_core       (clk_core),
     .rst_n          (bank_rst_n[1]),
     .bank_id        (3'd1),
-    .cfg_enable     (bank_enable),
-    .cfg_group_size (bank_group_size),
-    .cfg_base_seq   (bank_base_seq),
-    .cfg_timeout    (bank_timeout),
-    .seen_seq       (bank_seen_seq),
-    .timer_tick     (bank_tick),
+    .cfg_enable     (column_enable[1]),
+    .cfg_group_size (column_group_size[1]),
+    .cfg_base_seq   (column_base_seq[1]),
+    .cfg_timeout    (column_timeout[1]),
+    .seen_seq       (column_seen_seq[1]),
+    .timer_tick     (column_tick[1]),
     .wr_valid       (bank_wr_valid[1]),
     .wr_data        (bank_wr_data[1]),
     .wr_desc        (bank_wr_desc[1]),
@@ -346,12 +367,12 @@ module rob_engine
     .clk_core       (clk_core),
     .rst_n          (bank_rst_n[2]),
     .bank_id        (3'd2),
-    .cfg_enable     (bank_enable),
-    .cfg_group_size (bank_group_size),
-    .cfg_base_seq   (bank_base_seq),
-    .cfg_timeout    (bank_timeout),
-    .seen_seq       (bank_seen_seq),
-    .timer_tick     (bank_tick),
+    .cfg_enable     (column_enable[2]),
+    .cfg_group_size (column_group_size[2]),
+    .cfg_base_seq   (column_base_seq[2]),
+    .cfg_timeout    (column_timeout[2]),
+    .seen_seq       (column_seen_seq[2]),
+    .timer_tick     (column_tick[2]),
     .wr_valid       (bank_wr_valid[2]),
     .wr_data        (bank_wr_data[2]),
     .wr_desc        (bank_wr_desc[2]),
@@ -374,12 +395,12 @@ module rob_engine
     .clk_core       (clk_core),
     .rst_n          (bank_rst_n[3]),
     .bank_id        (3'd3),
-    .cfg_enable     (bank_enable),
-    .cfg_group_size (bank_group_size),
-    .cfg_base_seq   (bank_base_seq),
-    .cfg_timeout    (bank_timeout),
-    .seen_seq       (bank_seen_seq),
-    .timer_tick     (bank_tick),
+    .cfg_enable     (column_enable[3]),
+    .cfg_group_size (column_group_size[3]),
+    .cfg_base_seq   (column_base_seq[3]),
+    .cfg_timeout    (column_timeout[3]),
+    .seen_seq       (column_seen_seq[3]),
+    .timer_tick     (column_tick[3]),
     .wr_valid       (bank_wr_valid[3]),
     .wr_data        (bank_wr_data[3]),
     .wr_desc        (bank_wr_desc[3]),
@@ -402,12 +423,12 @@ module rob_engine
     .clk_core       (clk_core),
     .rst_n          (bank_rst_n[4]),
     .bank_id        (3'd4),
-    .cfg_enable     (bank_enable),
-    .cfg_group_size (bank_group_size),
-    .cfg_base_seq   (bank_base_seq),
-    .cfg_timeout    (bank_timeout),
-    .seen_seq       (bank_seen_seq),
-    .timer_tick     (bank_tick),
+    .cfg_enable     (column_enable[0]),
+    .cfg_group_size (column_group_size[0]),
+    .cfg_base_seq   (column_base_seq[0]),
+    .cfg_timeout    (column_timeout[0]),
+    .seen_seq       (column_seen_seq[0]),
+    .timer_tick     (column_tick[0]),
     .wr_valid       (bank_wr_valid[4]),
     .wr_data        (bank_wr_data[4]),
     .wr_desc        (bank_wr_desc[4]),
@@ -430,12 +451,12 @@ module rob_engine
     .clk_core       (clk_core),
     .rst_n          (bank_rst_n[5]),
     .bank_id        (3'd5),
-    .cfg_enable     (bank_enable),
-    .cfg_group_size (bank_group_size),
-    .cfg_base_seq   (bank_base_seq),
-    .cfg_timeout    (bank_timeout),
-    .seen_seq       (bank_seen_seq),
-    .timer_tick     (bank_tick),
+    .cfg_enable     (column_enable[1]),
+    .cfg_group_size (column_group_size[1]),
+    .cfg_base_seq   (column_base_seq[1]),
+    .cfg_timeout    (column_timeout[1]),
+    .seen_seq       (column_seen_seq[1]),
+    .timer_tick     (column_tick[1]),
     .wr_valid       (bank_wr_valid[5]),
     .wr_data        (bank_wr_data[5]),
     .wr_desc        (bank_wr_desc[5]),
@@ -458,12 +479,12 @@ module rob_engine
     .clk_core       (clk_core),
     .rst_n          (bank_rst_n[6]),
     .bank_id        (3'd6),
-    .cfg_enable     (bank_enable),
-    .cfg_group_size (bank_group_size),
-    .cfg_base_seq   (bank_base_seq),
-    .cfg_timeout    (bank_timeout),
-    .seen_seq       (bank_seen_seq),
-    .timer_tick     (bank_tick),
+    .cfg_enable     (column_enable[2]),
+    .cfg_group_size (column_group_size[2]),
+    .cfg_base_seq   (column_base_seq[2]),
+    .cfg_timeout    (column_timeout[2]),
+    .seen_seq       (column_seen_seq[2]),
+    .timer_tick     (column_tick[2]),
     .wr_valid       (bank_wr_valid[6]),
     .wr_data        (bank_wr_data[6]),
     .wr_desc        (bank_wr_desc[6]),
@@ -486,12 +507,12 @@ module rob_engine
     .clk_core       (clk_core),
     .rst_n          (bank_rst_n[7]),
     .bank_id        (3'd7),
-    .cfg_enable     (bank_enable),
-    .cfg_group_size (bank_group_size),
-    .cfg_base_seq   (bank_base_seq),
-    .cfg_timeout    (bank_timeout),
-    .seen_seq       (bank_seen_seq),
-    .timer_tick     (bank_tick),
+    .cfg_enable     (column_enable[3]),
+    .cfg_group_size (column_group_size[3]),
+    .cfg_base_seq   (column_base_seq[3]),
+    .cfg_timeout    (column_timeout[3]),
+    .seen_seq       (column_seen_seq[3]),
+    .timer_tick     (column_tick[3]),
     .wr_valid       (bank_wr_valid[7]),
     .wr_data        (bank_wr_data[7]),
     .wr_desc        (bank_wr_desc[7]),
@@ -514,14 +535,15 @@ module rob_engine
   assign scan_out[SCAN_CHAINS-1:BANKS*BANK_CHAINS] = '0;
 
   // Each check below looks back over its whole latency and skips windows
-  // that a core reset cut, because reset clears the pipelines between.
+  // that a core reset cut, because reset clears the pipelines between. The
+  // register block's reset register has the timing of every unit's.
 
   // every accepted beat is at its bank's pins two cycles after the port register
   for (genvar p = 0; p < PORTS; p++) begin : g_write_check
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
-      assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
-                       $past(core_rst_n, 1) && $past(core_rst_n, 2) && $past(core_rst_n, 3) && $past(core_rst_n, 4)
-                       && $past(core_rst_n, 5)
+      assert property (@(posedge clk_core) disable iff (csr_core_rst_n !== 1'b1)
+                       $past(csr_core_rst_n, 1) && $past(csr_core_rst_n, 2) && $past(csr_core_rst_n, 3)
+                       && $past(csr_core_rst_n, 4) && $past(csr_core_rst_n, 5) && $past(csr_core_rst_n, 6)
                        && $past(beat_valid[p] && beat_desc[p][BEAT_INDEX_BITS +: 3] == 3'(b), 2)
                        && $past(ing_credit[p*BANKS+b], 5)
                        |-> bank_wr_valid[b] && bank_wr_desc[b] == $past(beat_desc[p], 2)
@@ -532,33 +554,34 @@ module rob_engine
 
   // no write without a credit for that bank five cycles before
   for (genvar b = 0; b < BANKS; b++) begin : g_credit_check
-    assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+    assert property (@(posedge clk_core) disable iff (csr_core_rst_n !== 1'b1)
                      bank_wr_valid[b] |-> $past(ing_credit[b] | ing_credit[BANKS+b]
                                                 | ing_credit[2*BANKS+b] | ing_credit[3*BANKS+b], 5))
       else $error("bank %0d written without a credit", b);
   end
 
   // one bank on the return bus at a time
-  assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1) $onehot0(bank_rd_valid))
+  assert property (@(posedge clk_core) disable iff (csr_core_rst_n !== 1'b1) $onehot0(bank_rd_valid))
     else $error("two banks returned in one cycle");
 
   // bank output register to egress port register in four cycles
   for (genvar b = 0; b < BANKS; b++) begin : g_return_check
-    assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
-                     $past(core_rst_n, 1) && $past(core_rst_n, 2) && $past(core_rst_n, 3) && $past(core_rst_n, 4)
-                     && $past(bank_rd_valid[b], 4)
+    assert property (@(posedge clk_core) disable iff (csr_core_rst_n !== 1'b1)
+                     $past(csr_core_rst_n, 1) && $past(csr_core_rst_n, 2) && $past(csr_core_rst_n, 3)
+                     && $past(csr_core_rst_n, 4) && $past(bank_rd_valid[b], 4)
                      |-> egr_valid && egr_data == $past(bank_rd_data[b], 4))
       else $error("return of bank %0d missed the egress port register", b);
   end
 
   // every pull, and only a pull, gives an egress beat eight cycles later
-  assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
-                   $past(core_rst_n, 1) && $past(core_rst_n, 2) && $past(core_rst_n, 3) && $past(core_rst_n, 4)
-                   && $past(core_rst_n, 5) && $past(core_rst_n, 6) && $past(core_rst_n, 7) && $past(core_rst_n, 8)
+  assert property (@(posedge clk_core) disable iff (csr_core_rst_n !== 1'b1)
+                   $past(csr_core_rst_n, 1) && $past(csr_core_rst_n, 2) && $past(csr_core_rst_n, 3)
+                   && $past(csr_core_rst_n, 4) && $past(csr_core_rst_n, 5) && $past(csr_core_rst_n, 6)
+                   && $past(csr_core_rst_n, 7) && $past(csr_core_rst_n, 8)
                    && $past(|egress_pull, 8) |-> egr_valid)
     else $error("pull without an egress beat");
 
-  assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (csr_core_rst_n !== 1'b1)
                    egr_valid |-> $past(|egress_pull, 8))
     else $error("egress beat without a pull");
 

@@ -35,6 +35,12 @@ module rob_ingress
   logic [PORTS-1:0] port_clk;
   logic [1:0]       enabled_count;
   logic             link_up;
+  logic             reset_n;
+
+  // unit reset register
+  always_ff @(posedge clk_core) begin
+    reset_n <= rst_n;
+  end
 
   // capture beats
   for (genvar p = 0; p < PORTS; p++) begin : g_port
@@ -43,7 +49,7 @@ module rob_ingress
 
     rob_clock_gate u_port_gate (
       .clk         (clk_core),
-      .enable      (ing_valid[p] | ~rst_n),
+      .enable      (ing_valid[p] | ~reset_n),
       .test_enable (scan_en),
       .gated_clk   (port_clk[p])
     );
@@ -60,7 +66,7 @@ module rob_ingress
   // Beats before link-up are not counted as drops, because the sender
   // may still hold state from before a core reset.
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       beat_valid <= '0;
     end else begin
       beat_valid <= ing_valid & {PORTS{link_up}};
@@ -74,7 +80,7 @@ module rob_ingress
 
   // drive credits
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ing_credit <= '0;
     end else begin
       ing_credit <= grant;
@@ -83,7 +89,7 @@ module rob_ingress
 
   // raise the link once every bank has held the enable for a while
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       enabled_count <= '0;
       link_up <= 1'b0;
     end else if (banks_enabled && !link_up) begin

@@ -46,15 +46,23 @@ module rob_rtx
   logic                           write_now;
   logic                           head_valid;
   logic                           load_output;
+  logic                           advance_waiting;
+  logic                           advance_taken;
   logic                           output_clk;
   logic [REPORT_BITS-1:0]         head;
+  logic                           reset_n;
+
+  // unit reset register
+  always_ff @(posedge clk_core) begin
+    reset_n <= rst_n;
+  end
 
   // Poll one bank a cycle, and only with a queue entry reserved for the
   // answer, so a report is never lost.
   assign poll_now = cfg_enable & (reserved != (POINTER_BITS+1)'(DEPTH));
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       poll_bank <= '0;
       hole_poll <= '0;
     end else begin
@@ -65,7 +73,7 @@ module rob_rtx
 
   // follow polls until their answer returns
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       flight_valid <= '0;
     end else begin
       flight_valid <= {flight_valid[ROUND_TRIP-1:0], poll_now};
@@ -79,7 +87,7 @@ module rob_rtx
   // A popped entry frees its reservation a cycle late, to keep the
   // counter off the rtx_ready path.
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       reserved <= '0;
     end else begin
       reserved <= reserved + (POINTER_BITS+1)'(poll_now) - (POINTER_BITS+1)'(release_now)
@@ -93,7 +101,7 @@ module rob_rtx
 
     rob_clock_gate u_entry_gate (
       .clk         (clk_core),
-      .enable      ((write_now & (write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(e))) | ~rst_n),
+      .enable      ((write_now & (write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(e))) | ~reset_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[e])
     );
@@ -106,7 +114,7 @@ module rob_rtx
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_pointer <= '0;
     end else begin
       write_pointer <= write_pointer + (POINTER_BITS+1)'(write_now);
@@ -114,12 +122,16 @@ module rob_rtx
   end
 
   // read the queue head into the output register
+  // rtx_ready arrives late in the cycle, so it only chooses between terms
+  // that the registers have already settled.
   assign head_valid = write_pointer != read_pointer;
   assign head = entry[read_pointer[POINTER_BITS-1:0]];
   assign load_output = ~rtx_valid | rtx_ready;
+  assign advance_waiting = (~rtx_valid & head_valid) | ~reset_n;
+  assign advance_taken = head_valid | ~reset_n;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_pointer <= '0;
       popped <= 1'b0;
       rtx_valid <= 1'b0;
@@ -138,7 +150,7 @@ module rob_rtx
   // rtx_ready reaches one clock gate instead of 64 multiplexers.
   rob_clock_gate u_output_gate (
     .clk         (clk_core),
-    .enable      ((load_output & head_valid) | ~rst_n),
+    .enable      (rtx_ready ? advance_taken : advance_waiting),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
@@ -150,7 +162,7 @@ module rob_rtx
   assign rtx_data[RTX_BITS-REPORT_BITS-1:0] = '0;
 
   // hold the request until it is taken
-  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
                    rtx_valid && !rtx_ready |=> rtx_valid && $stable(rtx_data))
     else $error("retransmit request changed before it was taken");
 

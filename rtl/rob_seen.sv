@@ -21,6 +21,12 @@ module rob_seen
   logic                                  best_valid;
   logic [SEQUENCE_BITS-1:0]              best_seq;
   logic                                  started;
+  logic                                  reset_n;
+
+  // unit reset register
+  always_ff @(posedge clk_core) begin
+    reset_n <= rst_n;
+  end
 
   // a is ahead of b by less than half the sequence space
   function automatic logic ahead(input logic [SEQUENCE_BITS-1:0] a,
@@ -32,7 +38,7 @@ module rob_seen
 
   // register the candidates
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       input_valid <= '0;
     end else begin
       input_valid <= valid;
@@ -43,7 +49,7 @@ module rob_seen
   // reduce pairs of ports
   always_ff @(posedge clk_core) begin
     for (int h = 0; h < 2; h++) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         pair_valid[h] <= 1'b0;
       end else begin
         pair_valid[h] <= input_valid[2*h] | input_valid[2*h+1];
@@ -58,7 +64,7 @@ module rob_seen
 
   // reduce the pairs
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       best_valid <= 1'b0;
     end else begin
       best_valid <= |pair_valid;
@@ -72,7 +78,7 @@ module rob_seen
 
   // start one below the base, then only move ahead
   always_ff @(posedge clk_core) begin
-    if (!rst_n || !cfg_enable) begin
+    if (!reset_n || !cfg_enable) begin
       started <= 1'b0;
       seen_seq <= '0;
     end else if (!started) begin

@@ -15,7 +15,7 @@ module rob_xbar
   input  logic [PORTS-1:0][BEAT_BITS-1:0]    beat_data,
   input  logic [PORTS-1:0][DESC_BITS-1:0]    beat_desc,
 
-  // credits lined up with the centre register
+  // credits one cycle ahead of the port registers
   input  logic [PORTS*BANKS-1:0]             select,
 
   // crossbar output registers, to the bank pins
@@ -28,113 +28,107 @@ module rob_xbar
   output logic [2:0]                         drop_count
 );
 
-  logic [PORTS-1:0]                centre_clk;
-  logic [PORTS-1:0]                centre_valid;
-  logic [PORTS-1:0][BEAT_BITS-1:0] centre_data;
-  logic [PORTS-1:0][DESC_BITS-1:0] centre_desc;
+  // Bank b stands in column b mod 4, north row over south row. The west
+  // columns steer beats off the passing bus into a stage register of their
+  // own, and the east columns share one repeater of the whole bus and steer
+  // after it, so that the bus runs once along the spine. Both ways take two
+  // registers to the bank pins.
+  localparam int COLUMNS = BANKS / 2;
+  localparam int WEST_COLUMNS = 2;
+  localparam int EAST_COLUMNS = COLUMNS - WEST_COLUMNS;
+  localparam int EAST_BANKS = 2 * EAST_COLUMNS;
 
-  logic [PORTS-1:0][BANKS-1:0]     port_select;
-  logic [PORTS-1:0][2:0]           centre_bank;
-  logic [PORTS-1:0]                accepted;
-  logic [PORTS-1:0]                dropped;
-  logic [BANKS-1:0][PORTS-1:0]     hit;
-  logic [BANKS-1:0]                bank_load;
-  logic [BANKS-1:0]                output_clk;
-  logic [BANKS-1:0][BEAT_BITS-1:0] steered_data;
-  logic [BANKS-1:0][DESC_BITS-1:0] steered_desc;
+  logic [BANKS-1:0][PORTS-1:0]       bank_select;
+  logic [PORTS-1:0][2:0]             beat_bank;
+  logic [EAST_BANKS*PORTS-1:0]       east_select;
+  logic [EAST_BANKS*PORTS-1:0]       repeat_select;
+  logic [PORTS-1:0]                  repeat_valid;
+  logic [PORTS-1:0][BEAT_BITS-1:0]   repeat_data;
+  logic [PORTS-1:0][DESC_BITS-1:0]   repeat_desc;
+  logic [PORTS-1:0]                  accepted;
 
-  // centre registers
-  for (genvar p = 0; p < PORTS; p++) begin : g_centre
-    logic [BEAT_BITS-1:0] data_q;
-    logic [DESC_BITS-1:0] desc_q;
+  // east bank of each repeater slot
+  function automatic int east_bank(input int slot);
+    return WEST_COLUMNS + (slot % EAST_COLUMNS) + COLUMNS * (slot / EAST_COLUMNS);
+  endfunction
 
-    rob_clock_gate u_centre_gate (
-      .clk         (clk_core),
-      .enable      (beat_valid[p] | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (centre_clk[p])
-    );
-
-    always_ff @(posedge centre_clk[p]) begin
-      data_q <= beat_data[p];
-      desc_q <= beat_desc[p];
-    end
-
-    assign centre_data[p] = data_q;
-    assign centre_desc[p] = desc_q;
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      centre_valid <= '0;
-    end else begin
-      centre_valid <= beat_valid;
-    end
-  end
-
-  // check each beat against its credit
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      port_select[p] = select[p*BANKS +: BANKS];
-      centre_bank[p] = centre_desc[p][BEAT_INDEX_BITS +: 3];
-      accepted[p] = centre_valid[p] & port_select[p][centre_bank[p]];
-      dropped[p] = centre_valid[p] & ~accepted[p];
-      for (int b = 0; b < BANKS; b++) begin
-        hit[b][p] = port_select[p][b] & centre_valid[p] & (centre_bank[p] == 3'(b));
-      end
-    end
-  end
-
-  // The credit names at most one port for each bank, so its select steers
-  // the data alone and the descriptor check only decides the valid.
+  // regroup credits by bank
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      steered_data[b] = '0;
-      steered_desc[b] = '0;
-      bank_load[b] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
-        steered_data[b] = steered_data[b] | ({BEAT_BITS{port_select[p][b]}} & centre_data[p]);
-        steered_desc[b] = steered_desc[b] | ({DESC_BITS{port_select[p][b]}} & centre_desc[p]);
-        bank_load[b] = bank_load[b] | port_select[p][b];
+        bank_select[b][p] = select[p*BANKS + b];
       end
+    end
+    for (int s = 0; s < EAST_BANKS; s++) begin
+      east_select[s*PORTS +: PORTS] = bank_select[east_bank(s)];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      beat_bank[p] = beat_desc[p][BEAT_INDEX_BITS +: 3];
     end
   end
 
-  // crossbar output registers
-  for (genvar b = 0; b < BANKS; b++) begin : g_output
-    logic [BEAT_BITS-1:0] data_q;
-    logic [DESC_BITS-1:0] desc_q;
+  // check beats against credits at the port registers
+  rob_xbar_check u_check (
+    .clk_core   (clk_core),
+    .rst_n      (rst_n),
+    .beat_valid (beat_valid),
+    .beat_bank  (beat_bank),
+    .select     (select),
+    .accepted   (accepted),
+    .drop_count (drop_count)
+  );
 
-    rob_clock_gate u_output_gate (
-      .clk         (clk_core),
-      .enable      (bank_load[b] | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (output_clk[b])
-    );
+  // repeat the bus for the east columns
+  rob_xbar_repeater #(
+    .SELECT_BITS (EAST_BANKS * PORTS)
+  ) u_repeater (
+    .clk_core      (clk_core),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .beat_valid    (beat_valid),
+    .beat_data     (beat_data),
+    .beat_desc     (beat_desc),
+    .select        (east_select),
+    .repeat_valid  (repeat_valid),
+    .repeat_data   (repeat_data),
+    .repeat_desc   (repeat_desc),
+    .repeat_select (repeat_select)
+  );
 
-    always_ff @(posedge output_clk[b]) begin
-      data_q <= steered_data[b];
-      desc_q <= steered_desc[b];
-    end
+  // one slice per bank
+  for (genvar b = 0; b < BANKS; b++) begin : g_slice
+    if (b % COLUMNS < WEST_COLUMNS) begin : g_west
+      rob_xbar_west #(
+        .BANK (b)
+      ) u_slice (
+        .clk_core   (clk_core),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .beat_valid (beat_valid),
+        .beat_data  (beat_data),
+        .beat_desc  (beat_desc),
+        .select     (bank_select[b]),
+        .wr_valid   (wr_valid[b]),
+        .wr_data    (wr_data[b]),
+        .wr_desc    (wr_desc[b])
+      );
+    end else begin : g_east
+      localparam int SLOT = (b % COLUMNS - WEST_COLUMNS) + EAST_COLUMNS * (b / COLUMNS);
 
-    assign wr_data[b] = data_q;
-    assign wr_desc[b] = desc_q;
-
-    always_ff @(posedge clk_core) begin
-      if (!rst_n) begin
-        wr_valid[b] <= 1'b0;
-      end else begin
-        wr_valid[b] <= |hit[b];
-      end
-    end
-  end
-
-  // count beats without a matching credit
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      drop_count <= '0;
-    end else begin
-      drop_count <= 3'(dropped[0]) + 3'(dropped[1]) + 3'(dropped[2]) + 3'(dropped[3]);
+      rob_xbar_east #(
+        .BANK (b)
+      ) u_slice (
+        .clk_core     (clk_core),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .repeat_valid (repeat_valid),
+        .repeat_data  (repeat_data),
+        .repeat_desc  (repeat_desc),
+        .select       (repeat_select[SLOT*PORTS +: PORTS]),
+        .wr_valid     (wr_valid[b]),
+        .wr_data      (wr_data[b]),
+        .wr_desc      (wr_desc[b])
+      );
     end
   end
 
@@ -145,10 +139,10 @@ module rob_xbar
     .cfg_enable   (cfg_enable),
     .cfg_base_seq (cfg_base_seq),
     .valid        (accepted),
-    .beat_seq     ({centre_desc[3][BEAT_INDEX_BITS +: SEQUENCE_BITS],
-                    centre_desc[2][BEAT_INDEX_BITS +: SEQUENCE_BITS],
-                    centre_desc[1][BEAT_INDEX_BITS +: SEQUENCE_BITS],
-                    centre_desc[0][BEAT_INDEX_BITS +: SEQUENCE_BITS]}),
+    .beat_seq     ({repeat_desc[3][BEAT_INDEX_BITS +: SEQUENCE_BITS],
+                    repeat_desc[2][BEAT_INDEX_BITS +: SEQUENCE_BITS],
+                    repeat_desc[1][BEAT_INDEX_BITS +: SEQUENCE_BITS],
+                    repeat_desc[0][BEAT_INDEX_BITS +: SEQUENCE_BITS]}),
     .seen_seq     (seen_seq)
   );
 

@@ -7,6 +7,10 @@ rtl/rob_csr.sv
 rtl/rob_alloc.sv
 rtl/rob_ingress.sv
 rtl/rob_seen.sv
+rtl/rob_xbar_check.sv
+rtl/rob_xbar_west.sv
+rtl/rob_xbar_repeater.sv
+rtl/rob_xbar_east.sv
 rtl/rob_xbar.sv
 rtl/rob_spine_merge.sv
 rtl/rob_spine_pipe.sv

@@ -292,12 +292,15 @@ module rob_engine_smoke_tb;
     end
   end
 
-  // Egress neighbour: grant the initial credits on link-up and return
-  // each credit a few cycles after its beat.
+  // Egress neighbour: grant the initial credits on link-up, return each
+  // credit a few cycles after its beat, and forget them all on link-down.
   always @(posedge clk_core) begin
     logic [SEQUENCE_BITS-1:0] q;
     int k;
     egress_link_seen <= egr_link_up;
+    if (!egr_link_up) begin
+      credits_to_grant = 0;
+    end
     if (egr_link_up && !egress_link_seen) begin
       credits_to_grant += EGRESS_CREDITS;
     end
@@ -406,8 +409,8 @@ module rob_engine_smoke_tb;
     while (!egr_link_up && cycle - start < 40) begin
       @(posedge clk_core);
     end
-    // two edges to leave reset, then at most eight cycles
-    check("egress link up at most 8 cycles after reset ends", egr_link_up && (cycle - start) <= 10);
+    // four edges to leave reset, then at most eight cycles
+    check("egress link up at most 8 cycles after reset ends", egr_link_up && (cycle - start) <= 12);
     $display("[setup] egress link up %0d cycles after the reset pin rose", cycle - start);
     check("ingress link down before enable", ing_link_up == 1'b0);
     $display("[setup] resets released");
@@ -478,6 +481,67 @@ module rob_engine_smoke_tb;
     check("HOLE_REPORTS after the run", value == 32'(rtx_requests));
     axil_read(DROP_INGRESS, value);
     check("DROP_INGRESS counts the two dropped beats", value == 2);
+
+    // Core reset alone, held for the shortest time allowed. The outputs
+    // follow the pin only at the fourth edge, after the synchronizer and the
+    // unit reset registers.
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    $display("[reset] core reset pin falls before cycle %0d", cycle + 1);
+    for (int e = 1; e <= 4; e++) begin
+      @(posedge clk_core);
+      #1;
+      if (e < 4) begin
+        check($sformatf("links still up at edge %0d after the reset pin fell", e),
+              ing_link_up && egr_link_up);
+      end else begin
+        check("control outputs low at edge 4 after the reset pin fell",
+              {ing_credit, ing_link_up, egr_valid, egr_link_up, rtx_valid} === '0);
+      end
+    end
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    $display("[reset] core reset pin rises before cycle %0d", cycle + 1);
+
+    // The egress sequencer raises its link on its fourth running cycle, so a
+    // core domain that runs again from the fourth edge shows it at the seventh.
+    for (int e = 1; e <= 7; e++) begin
+      @(posedge clk_core);
+      #1;
+      if (e < 7) begin
+        check($sformatf("control outputs low at edge %0d after the reset pin rose", e),
+              {ing_credit, ing_link_up, egr_valid, egr_link_up, rtx_valid} === '0);
+      end else begin
+        check("egress link up at edge 7 after the reset pin rose", egr_link_up === 1'b1);
+      end
+    end
+
+    // The registers keep ENABLE, so the link returns without any access.
+    start = cycle;
+    while (!ing_link_up && cycle - start < 200) begin
+      @(posedge clk_core);
+    end
+    check("ingress link up again after the core reset", ing_link_up === 1'b1);
+    $display("[reset] ingress link up %0d cycles after the egress link", cycle - start);
+
+    // send half the traffic again from BASE_SEQ
+    egress_beats = 0;
+    for (int s = 0; s < SEQUENCES / 2; s++) begin
+      for (int c = 0; c < GROUP; c++) begin
+        queue_packet(BASE + SEQUENCE_BITS'(s), c);
+      end
+    end
+    start = cycle;
+    while (egress_beats < SEQUENCES / 2 * BEATS_PER_PACKET && cycle - start < 2000) begin
+      @(posedge clk_core);
+    end
+    repeat (20) @(posedge clk_core);
+    check("every result sent again after the core reset", egress_beats == SEQUENCES / 2 * BEATS_PER_PACKET);
+    check("every beat reached its bank after the core reset", capture_time.size() == 0);
+    axil_read(RESULTS, value);
+    check("RESULTS counts from zero after the core reset", value == SEQUENCES / 2);
+    axil_read(NEXT_SEQ, value);
+    check("NEXT_SEQ after the core reset", value == 32'(BASE + SEQUENCES / 2));
 
     // every-cycle checks
     foreach (misses[name]) begin

@@ -20,11 +20,11 @@ rtl/rob_spine_merge.sv
 rtl/rob_spine_pipe.sv
 rtl/rob_sram.sv
 rtl/rob_window.sv
-rtl/rob_xbar.sv
 rtl/rob_xbar_check.sv
-rtl/rob_xbar_east.sv
-rtl/rob_xbar_repeater.sv
 rtl/rob_xbar_west.sv
+rtl/rob_xbar_repeater.sv
+rtl/rob_xbar_east.sv
+rtl/rob_xbar.sv
 tb/models/fakeram_256x128.sv
 tb/models/icg_asap7.sv
 tb/xcheck/rob_xcheck_tb.sv
