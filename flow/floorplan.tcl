@@ -202,6 +202,12 @@ if {$level eq "rob_engine"} {
       centre {set box [list [expr {($die_width - $width) / 2}] $spine_bottom [expr {($die_width + $width) / 2}] $spine_top]}
       east {set box [list [expr {$core_right - $width}] $spine_bottom $core_right $spine_top]}
       strip {set box [list $strip_left $spine_top $core_right $core_top]}
+      default {
+        lassign $width bank_name from to
+        set bank_left [expr {[[[$block findInst $bank_name] getBBox] xMin] / double($dbu)}]
+        set box [list [expr {$bank_left + $from * $bank_width}] $spine_bottom \
+          [expr {$bank_left + $to * $bank_width}] $spine_top]
+      }
     }
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE

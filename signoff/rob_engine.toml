@@ -15,12 +15,12 @@ sdc = ["constraints/rob_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/rob_engine_shift.sdc"]
 
-# Scan ports are idle in functional mode; the tester's own budget holds in shift mode.
+# Scan ports are held still in functional mode, so the outside takes none of the cycle; the tester's own budget holds in shift mode.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.192]
-output_ns = [0.0, 0.192]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
