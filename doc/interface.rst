@@ -161,7 +161,14 @@ Timeouts and retransmit requests
 
 The engine records ``SEEN_SEQ``, the highest sequence of any beat presented with a matching credit on any port, whether or not the window accepts it. Only a sequence ``q`` that lies ahead of ``SEEN_SEQ`` by less than 2^27 raises it. When the engine is enabled, ``SEEN_SEQ`` starts at ``BASE_SEQ - 1``.
 
-Each sequence in the window has a timer. The timer starts when the sequence is in the window and is at or below ``SEEN_SEQ``, so a sequence that no contributor has reached is never reported. It counts ticks of 16 cycles. When it reaches ``TIMEOUT`` ticks while the sequence is incomplete, the engine queues a hole report and restarts the timer. ``TIMEOUT`` of 0 stops all reports. A report names the sequence, its bank, and in ``missing`` bit ``c`` set for each contributor ``c`` below ``N`` whose slot is incomplete. When the report queue is full, an expired sequence waits and is reported as soon as there is room. The order of reports from different banks is free. A sequence that completes while its report is queued is still reported.
+Each sequence in the window has a timer. The timer starts when the sequence is in the window and is at or below ``SEEN_SEQ``, so a sequence that no contributor has reached is never reported. It counts ticks of 16 cycles. When it reaches ``TIMEOUT`` ticks while the sequence is incomplete, the engine queues a hole report and restarts the timer. ``TIMEOUT`` of 0 stops all reports. A report names the sequence, its bank, and in ``missing`` bit ``c`` set for each contributor ``c`` below ``N`` whose slot is incomplete. When the report queue is full, an expired sequence waits and is reported as soon as there is room. The order of reports from different banks is free. A report is a snapshot taken when the timer expires, so a sequence that completes, or is sent, while its report waits is still reported with the contributors that were missing at expiry.
+
+Note these consequences for the contributors and the injector:
+
+- ``missing`` names every contributor below ``N`` whose slot was incomplete, including one that has not yet sent that sequence. A contributor ignores a request for a packet that it has not sent.
+- A beat counts toward its slot only from its SRAM write, five cycles after the ingress port register, so a request may name a contributor whose last beat was presented just before.
+- A request may name a sequence that egress has already sent. Beats sent again in reply are dropped by the window.
+- Only sequences at or below ``SEEN_SEQ`` are reported. If every beat at and beyond a sequence is lost, as at the end of a stream, no request comes, and the contributors must recover by their own timeout.
 
 The first report of a sequence comes between ``16 * TIMEOUT`` and ``16 * (TIMEOUT + 1) + 64`` cycles after the later of two events: the sequence entering the window, and the first beat at or beyond it being presented with a credit.
 
@@ -314,5 +321,5 @@ Where requests meet
      - Ignored, response OKAY.
    * - Hole reports of several banks at once
      - All are sent, order free.
-   * - Sequence completing while its report is queued
-     - The report is still sent.
+   * - Sequence completing while its report waits
+     - The report is still sent, with the contributors missing at expiry.
