@@ -61,7 +61,7 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize -effort $synth_effort
+synthesize -effort $synth_effort -stages $level_dir/stages
 
 report_results > $reports/synth_results.rpt
 report_estimate -path_count 4 > $reports/synth_estimate.rpt
