@@ -5,8 +5,9 @@ SCAN_THREADS ?= 4
 SCAN_STAGE ?= 5_place
 SCAN_RESULT := 5_stitch
 SCAN_TOP := rob_scan_tb
-SCAN_BANK_NETLIST ?= $(SCAN_DIR)/rob_bank/$(SCAN_RESULT).v
-SCAN_ENGINE_NETLIST ?= $(SCAN_DIR)/rob_engine/$(SCAN_RESULT).v
+SCAN_BANK_NETLIST ?= $(BUILD)/rob_bank/9_final.v
+SCAN_ENGINE_NETLIST ?= $(BUILD)/rob_engine/9_final.v
+SCAN_CHAINS_DIR ?= $(BUILD)
 
 # Kit cell models, and copies renamed for the low threshold
 # The kit has models of its regular-threshold cells only. The low-threshold cells have the
@@ -47,7 +48,7 @@ define scan_sim
 	@echo "scan: shift simulation of $(1) on $(if $(filter rob_bank,$(1)),$(SCAN_BANK_NETLIST),$(SCAN_ENGINE_NETLIST)), log in $(SCAN_DIR)/$(1)/sim.log"
 	@start=$$(date +%s.%N); \
 	SCAN_CELLS=$(SCAN_CELLS) SCAN_BANK_NETLIST=$(SCAN_BANK_NETLIST) SCAN_ENGINE_NETLIST=$(SCAN_ENGINE_NETLIST) \
-	  $(call sim_run,tb/scan/$(1).f,$(SCAN_TOP),$(SIM_THREADS) +chains=$(SCAN_DIR)/$(1)/reports/scan_chains.rpt) \
+	  $(call sim_run,tb/scan/$(1).f,$(SCAN_TOP),$(SIM_THREADS) +chains=$(SCAN_CHAINS_DIR)/$(1)/reports/scan_chains.rpt) \
 	  > $(SCAN_DIR)/$(1)/sim.log 2>&1; status=$$?; \
 	grep '^scan: chain' $(SCAN_DIR)/$(1)/sim.log; \
 	printf 'scan: simulated %s in %.1f s\n' $(1) $$(echo "$$(date +%s.%N) - $$start" | bc); \
@@ -67,8 +68,9 @@ scan-stitch-engine: scan-stitch-bank
 	@cp $(BUILD)/rob_bank/views/rob_bank.lef $(BUILD)/rob_bank/views/rob_bank_*.lib $(SCAN_DIR)/rob_bank/views/
 	$(call scan_stitch,rob_engine)
 
-scan-sim-bank: scan-stitch-bank $(SCAN_CELL_FILES)
+# Shift through the chains of the flow's final netlist
+scan-sim-bank: finish-bank $(SCAN_CELL_FILES)
 	$(call scan_sim,rob_bank)
 
-scan-sim-engine: scan-stitch-engine $(SCAN_CELL_FILES)
+scan-sim-engine: finish-bank finish-engine $(SCAN_CELL_FILES)
 	$(call scan_sim,rob_engine)
