@@ -7,7 +7,9 @@ set_clock_uncertainty -setup 19 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # scan off
+# Functional mode holds the scan enable low.
 set_case_analysis 0 [get_ports scan_en]
+# Functional mode keeps every reset behind its synchronizer.
 set_case_analysis 0 [get_ports test_mode]
 
 # derates

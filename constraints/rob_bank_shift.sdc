@@ -7,7 +7,9 @@ set_clock_uncertainty -setup 19 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # scan on
+# Shift mode holds the scan enable high.
 set_case_analysis 1 [get_ports scan_en]
+# Shift mode lets the reset pins act at once.
 set_case_analysis 1 [get_ports test_mode]
 
 # derates

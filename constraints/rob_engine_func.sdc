@@ -16,7 +16,9 @@ set_clock_uncertainty -hold 18 -from [get_clocks clk_core] -to [get_clocks clk_a
 set_clock_uncertainty -hold 18 -from [get_clocks clk_axil] -to [get_clocks clk_core]
 
 # scan off
+# Functional mode holds the scan enable low.
 set_case_analysis 0 [get_ports scan_en]
+# Functional mode keeps every reset behind its synchronizer.
 set_case_analysis 0 [get_ports test_mode]
 
 # derates
@@ -74,4 +76,5 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # Both reset pins are asynchronous and reach only the first stage of their synchronizer,
 # so they keep a bound of one core period and no hold check.
 set_max_delay 640 -ignore_clock_latency -from [get_ports {rst_core_n rst_axil_n}]
+# The synchronizer absorbs any hold miss of the asynchronous pins.
 set_false_path -hold -from [get_ports {rst_core_n rst_axil_n}]
