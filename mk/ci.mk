@@ -32,7 +32,7 @@ test-function:
 	$(SIGNOFF) run signoff/rob_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_engine_function
 
 # both levels through the layout flow
-test-flow: flow
+test-flow: flow flow-result
 
 # constraints and taps of each placed level
 test-early:
