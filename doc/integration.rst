@@ -1,7 +1,7 @@
 Bangweulu-ROB integration notes
 ===============================
 
-Bangweulu-ROB is one hardened block of 872.856 x 437.4 um, placed 32 times on the die, once behind each group of four 400GbE ports. It takes beats from four ingress port pipelines on its west edge, sends results to the replication stage and retransmit requests to the control-packet injector on its east edge, and is configured over AXI4-Lite on its north edge. The protocols and registers are specified in Bangweulu-ROB interface, and the floorplan, clocking and budgets are derived in Bangweulu-ROB design plan. These notes give what you must provide around the engine.
+Bangweulu-ROB is one hardened block, placed 32 times on the die, once behind each group of four 400GbE ports. It takes beats from four ingress port pipelines on its west edge, sends results to the replication stage and retransmit requests to the control-packet injector on its east edge, and is configured over AXI4-Lite on its north edge. The protocols and registers are specified in Bangweulu-ROB interface, and the floorplan, clocking and budgets are derived in Bangweulu-ROB design plan. These notes give what you must provide around the engine. The outline follows each synthesis of the two levels, so take it, and the pin positions, from the abstract that the build writes. Run 1 measured 942.19 x 470.88 um, with 16-lane banks of 180.00 x 177.12 um, and at 8 lanes the floorplan stage gives 898.56 x 449.28 um.
 
 Clocks
 ------
@@ -24,9 +24,9 @@ The two clocks are timed as one synchronous pair, and the engine has no synchron
 Resets
 ------
 
-``rst_core_n`` and ``rst_axil_n`` are active low and may be asserted and released at any time, asynchronously. Each is synchronized at both edges inside the engine, so a reset takes effect at the second rising edge of its clock after the pin falls and ends at the second rising edge after the pin rises. Hold each reset low for at least four cycles of its own clock.
+``rst_core_n`` and ``rst_axil_n`` are active low and may be asserted and released at any time, asynchronously. Each passes a two-stage synchronizer inside the engine, and every unit of the core domain takes it through one more register of its own. Counting rising edges of the domain's clock after the pin changes, the core reset takes effect at the fourth edge and the AXI reset at the third, and the logic runs again from the same edge after the pin rises. The AXI4-Lite ready and valid outputs fall one edge earlier. Hold each reset low for at least four cycles of its own clock.
 
-You can reset either domain alone. A reset of the AXI domain alone leaves traffic running and the configuration in use. A reset of the core domain alone empties the engine and drops both link-up outputs, and the engine starts again at ``BASE_SEQ`` with the registers unchanged. The interface specifies both cases. In ``test_mode`` the reset pins act directly, without the synchronizers.
+You can reset either domain alone. A reset of the AXI domain alone leaves traffic running and the configuration in use. A reset of the core domain alone empties the engine and drops both link-up outputs, and the engine starts again at ``BASE_SEQ`` with the registers unchanged. The interface specifies both cases. While ``test_mode`` is high a reset pin asserts its reset at once, ahead of the synchronizer, and the release still passes both stages.
 
 Port budgets
 ------------
@@ -56,6 +56,12 @@ Budgets count from the mean clock arrival at the engine's port registers. The re
      - ``clk_axil``
      - 640 ps
      - 640 ps
+   * - scan (``scan_in``, ``scan_out``), functional mode
+     - ``clk_core``
+     - 0 ps
+     - 0 ps
+
+In shift mode every port but AXI4-Lite has 3,000 ps of the 10 ns period outside the engine, on ``clk_core``, and AXI4-Lite the same on ``clk_axil``.
 
 Neighbours
 ----------
@@ -72,7 +78,7 @@ Each of the four port pipelines must follow these rules.
 Replication stage
 ~~~~~~~~~~~~~~~~~
 
-- Grant at least 16 egress credits, one per beat. A credit is held about twelve cycles from the engine's pull to its return, so fewer credits limit egress below one beat per cycle.
+- Grant at least 16 egress credits, one per beat, and return each credit at most 4 cycles after its beat. The engine's share of the credit loop, from an ``egr_credit`` pulse at its pins to ``egr_valid`` of the beat that the credit allows, is at most 12 cycles, so 16 credits then sustain one beat per cycle. Fewer credits, or a slower return, limit egress below one beat per cycle.
 - When ``egr_link_up`` rises, grant one credit for each free entry of the buffer. An entry that still holds a beat from before a core reset gives its credit when that beat leaves. Never hold more credits out than there are free entries.
 - Expect no beat while ``egr_link_up`` is low. The engine ignores ``egr_credit`` then.
 
@@ -93,7 +99,7 @@ Floorplan
      - Layers
    * - ingress
      - 1,317
-     - west, within the spine (y 162.0 to 275.4 um)
+     - west, within the spine (y 179.28 to 291.60 um in run 1)
      - M4 and M6
    * - egress and retransmit
      - 365
@@ -101,67 +107,85 @@ Floorplan
      - M4 and M6
    * - AXI4-Lite
      - 112
-     - north, over the north-east strip (x 745.85 to 872.86 um)
+     - north, over the north-east strip east of the north bank row
      - M5
    * - clocks, resets, scan, test
      - 86
-     - north, at the centre line
+     - north, at the centre line, 0.256 um apart outwards from ``clk_core``
      - M7
 
-The order of the pins along each edge is handed off as a file for each neighbour (see below). Place the ingress port pipelines against the west edge and the replication stage and injector against the east edge, because the engine's port registers sit at those edges and the port budgets assume short wires outside.
+The build writes no separate pin-order file for the neighbours yet. The order of the ingress pins along the west edge, and of the egress and retransmit pins along the east edge, is that of the engine's abstract and final DEF (see below). Place the ingress port pipelines against the west edge and the replication stage and injector against the east edge, because the engine's port registers sit at those edges and the port budgets assume short wires outside.
 
 The engine routes signals up to M7. M8 and M9 carry power only, and the engine expects one VDD and one VSS bump of 16 um in every 50 x 50 um square on M9. Its static IR drop from the bumps to its cells is at most 3% per rail, of which the engine level takes 2% and each bank 1%.
 
-The die's thermal and process monitor goes into the keep-out of 45 x 45 um on the engine's south edge, at x 559.40 to 604.40 um and y 0 to 45 um, with its centre a third of the width in from the east corner. The engine places no cells there, and no metal other than M7 signals crosses it. The engine's M8 and M9 straps stop at its edges.
+The die's thermal and process monitor goes into the keep-out of 45 x 45 um on the engine's south edge, with its centre a third of the width in from the east corner (x 605.63 to 650.63 um and y 0 to 45 um in run 1). The engine places no cells there, and no metal other than M7 signals crosses it. The engine's M8 and M9 straps stop at its edges.
 
 Scan
 ----
 
-Full scan has 40 chains, shifted at 100 MHz with ``scan_en`` high. ``test_mode`` takes the resets straight from their pins. In functional use hold both at 0.
+Full scan has 40 chains, shifted at 100 MHz with ``scan_en`` and ``test_mode`` high. The scan ports stand with the clocks and resets at the centre of the north edge, on M7. In functional use hold ``scan_en`` and ``test_mode`` at 0 and the scan inputs still, because the functional constraints give the scan ports no time outside the engine. The flow stitches the chains by location after global placement, and the chain lengths below are those of the flow's chain reports at 8 lanes.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Registers
+     - Flip-flops in each chain
    * - 0 to 31
      - banks, chain ``4b + c`` is chain ``c`` of bank ``b``
+     - 3,047
    * - 32 to 38
      - engine, ``clk_core`` domain
+     - 1,494 or 1,495
    * - 39
      - engine, ``clk_axil`` domain
+     - 136
 
 ASAP7 scan flip-flops have an inverting output, so a chain may invert the data that passes through it.
 
 Hand-off views
 --------------
 
-The build writes these views to the paths below, from a clean checkout, and none of the built files is committed. The constraints are committed source.
+The build writes the views below from a clean checkout, and none of the built files is committed. Each file comes from the make target beside it, which builds what it needs first. ``make signoff`` builds all of them except the engine's abstract, timing models and view-session SPEF files, which only ``make views-engine`` writes. The constraints are committed source.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Path
-   * - GDS
-     - ``build/handoff/rob_engine.gds``
-   * - abstract (LEF)
-     - ``build/handoff/rob_engine.lef``
-   * - timing model (Liberty), one per corner
-     - ``build/handoff/rob_engine_slow.lib``, ``build/handoff/rob_engine_fast.lib``
-   * - netlists
-     - ``build/handoff/rob_engine.v``, ``build/handoff/rob_bank.v``
-   * - parasitics (SPEF), one per corner and level
-     - ``build/handoff/rob_engine_slow.spef``, ``build/handoff/rob_engine_fast.spef``, ``build/handoff/rob_bank_slow.spef``, ``build/handoff/rob_bank_fast.spef``
+     - File
+     - Target
+   * - GDS of the engine, with every bank's stream merged in place of its abstract
+     - ``build/rob_engine/final.gds``
+     - ``make gds-engine``
+   * - GDS of the bank
+     - ``build/rob_bank/final.gds``
+     - ``make gds-bank``
+   * - abstract (LEF) and timing models (Liberty) of the engine, SS and FF
+     - ``build/rob_engine/views/rob_engine.lef``, ``rob_engine_ss.lib``, ``rob_engine_ff.lib``
+     - ``make views-engine``
+   * - abstract and timing models of the bank, SS and FF
+     - ``build/rob_bank/views/rob_bank.lef``, ``rob_bank_ss.lib``, ``rob_bank_ff.lib``
+     - ``make views-bank``
+   * - netlists, without supplies, taps or fill
+     - ``build/rob_engine/9_final.v``, ``build/rob_bank/9_final.v``
+     - ``make finish-engine``, ``make finish-bank``
+   * - final layout as DEF
+     - ``build/rob_engine/9_final.def``, ``build/rob_bank/9_final.def``
+     - ``make finish-engine``, ``make finish-bank``
+   * - parasitics (SPEF) of the final stage, one extraction for both corners
+     - ``build/rob_engine/9_final.spef``, ``build/rob_bank/9_final.spef``
+     - ``make finish-engine``, ``make finish-bank``
+   * - parasitics (SPEF) of each corner's view session
+     - ``build/rob_engine/views_ss.spef``, ``views_ff.spef``, and the same in ``build/rob_bank/``
+     - ``make views-engine``, ``make views-bank``
+   * - flat timing report across both levels, one per corner
+     - ``build/flat/flat_timing_slow.rpt``, ``build/flat/flat_timing_fast.rpt``
+     - ``make flat-timing``
    * - constraints (SDC), one per mode
      - ``constraints/rob_engine_func.sdc``, ``constraints/rob_engine_shift.sdc``
-   * - pin order, ingress sender
-     - ``build/handoff/pins_ingress.csv``
-   * - pin order, replication stage and retransmit injector
-     - ``build/handoff/pins_egress.csv``
+     - committed
    * - partition budgets
      - ``constraints/rob_bank_func.sdc``, ``constraints/rob_bank_shift.sdc``
-   * - flat timing report, both levels, one per corner
-     - ``build/handoff/flat_timing_slow.rpt``, ``build/handoff/flat_timing_fast.rpt``
+     - committed
 
-The slow corner is SS at 0.63 V and 100 C, and hold is also checked at the fast corner (FF). Figures that rest on the typical-only SRAM view are estimates.
+Flat timing reads the engine's final netlist and SPEF, and the bank's final netlist with the SPEF of each corner's view session for all eight copies. The slow corner is SS at 0.63 V and 100 C, and hold is also checked at the fast corner (FF). Figures that rest on the typical-only SRAM view are estimates.

@@ -239,3 +239,9 @@ Reference model
      - 4
    * - ``SEEN_SEQ`` raised by any later sequence, without the 2^27 limit
      - 3
+
+Where the RTL differs from the pipeline model
+---------------------------------------------
+
+The pipeline model records a beat in the mask table at edge 5 with its SRAM write and compares the input register with the write register to catch a duplicate in the next cycle. The RTL sets the mask bit one edge earlier, at edge 4, and splits the 1,024-bit mask lookup over two cycles, so its duplicate check follows a different path. The model's result FIFO reserves room per beat group, while the RTL reserves an entry per result beat when a beat of the last contributor starts. The model's pending-report flag clears when the row completes, while the RTL keeps a snapshot taken at expiry and sends it. The testbench cases that the model's counterexamples named run on the RTL, so these differences are exercised there and not in the model.
+

@@ -20,16 +20,16 @@ Units and sizes
      - port registers, request and credit registers, link state
      - 2,500
    * - ``rob_alloc``
-     - engine, spine centre
+     - engine, west end of the spine
      - one matching of ports to banks per cycle, credit issue
      - 2,000
    * - ``rob_xbar``
-     - engine, spine centre
-     - centre register per port, multiplexer and output register per bank
+     - engine, from the west end to the spine centre
+     - credit check, stage and output registers of the west banks, repeater and output registers of the east banks, sequence tracker
      - 11,000
    * - ``rob_spine_pipe``
      - engine, along the spine
-     - return bus taps, pull, status and configuration pipelines
+     - configuration, status, pull and return pipelines, with a reset register for each bank column
      - 6,000
    * - ``rob_egress``
      - engine, east end
@@ -52,7 +52,7 @@ Units and sizes
      - window, SRAM, reduction lanes, result FIFO
      - 37,000 each
 
-A bank contains ``rob_bank_write`` (input register, window check, beat masks, SRAM write), ``rob_window`` (completion, timers, hole reports), eight ``rob_sram`` wrappers around ``fakeram_256x128``, ``rob_readahead`` (an 8-beat buffer in front of the lanes), ``LANES`` copies of ``rob_lane`` (FP32 adder and accumulators), BF16 rounding and ``rob_bank_out`` (16-beat result FIFO and pull port). Its registers set its area, so they are counted here at 16 lanes.
+A bank contains ``rob_bank_write`` (input register, window check, beat masks, SRAM write), ``rob_window`` (completion, timers, hole reports), eight ``rob_sram`` wrappers around ``fakeram_256x128``, ``rob_readahead`` (an 8-beat buffer in front of the lanes), ``LANES`` copies of ``rob_lane`` (FP32 adder and accumulators), BF16 rounding and ``rob_bank_out`` (16-beat result FIFO and pull port). Its registers set its area, so they are counted here at 16 lanes, the planned value.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +80,7 @@ A bank contains ``rob_bank_write`` (input register, window check, beat masks, SR
    * - total
      - about 12,700
 
-The engine totals 8 x 37,000 + 28,500 = 324,500 synthesized cells at 16 lanes. How ``LANES`` is set from the first synthesis is described under `Cell count`_.
+At 8 lanes the lane pipelines halve and the accumulators keep their 64 FP32 values, and synthesis gives the bank 12,188 registers. The engine totals 8 x 37,000 + 28,500 = 324,500 synthesized cells at 16 lanes. How ``LANES`` was set from the first placement is described under `Cell count`_.
 
 Beats, slots and SRAM
 ---------------------
@@ -96,7 +96,9 @@ The ``fakeram_256x128`` Liberty is a typical-only view (218 ps clock to output, 
 Ingress and crossbar
 --------------------
 
-The ingress credits are issued per bank and bound to one cycle. Each port reports on ``ing_req`` how many beats it holds for each bank beyond the credits it has received. The interface defines the cycle in which a credit leaves that count, and the allocator at the centre subtracts exactly the credits that the report cannot show yet. In every cycle it issues at most one credit per port and at most one per bank, round robin, and the port presents the beat exactly two cycles after the credit. No two beats therefore target one bank in one cycle, the crossbar holds no buffers and every accepted beat takes the same pipeline.
+The ingress credits are issued per bank and bound to one cycle. Each port reports on ``ing_req`` how many beats it holds for each bank beyond the credits it has received. The interface defines the cycle in which a credit leaves that count, and the allocator subtracts exactly the credits that the report cannot show yet. In every cycle it issues at most one credit per port and at most one per bank, round robin, and the port presents the beat exactly two cycles after the credit. No two beats therefore target one bank in one cycle, the crossbar holds no buffers and every accepted beat takes the same pipeline. The allocator and the credit check sit at the west end of the spine, beside the ingress port registers whose request, credit and beat registers they use.
+
+The crossbar is spread along the spine, so that only one copy of the ingress bus (4 x 297 wires) passes any cut. The banks stand in four columns of two, a north bank over a south bank (B0 over B4, B1 over B5, and so on). The two west columns steer the passing bus into a stage register of each bank beside the column, and that register loads the bank's crossbar output register next to its write pins. For the two east columns, one repeater registers the whole bus ahead of column 2, and each east bank steers the repeated bus into its output register, beside its pins in column 2 and at the spine centre in column 3. The select of each bank travels with the bus one cycle ahead of the beat, and each slice keeps four copies of its select register, because one register cannot drive all 296 multiplexer inputs within the cycle. The sequence tracker that keeps ``SEEN_SEQ`` sits at the spine centre and reads the repeated descriptors.
 
 .. list-table::
    :header-rows: 1
@@ -107,20 +109,24 @@ The ingress credits are issued per bank and bound to one cycle. Each port report
      - Work before the edge
    * - 0
      - ingress port register
-     - west edge, within the spine
+     - west end, within the spine
      - none
    * - 1
-     - centre register
-     - spine centre
-     - wire of about 430 um
+     - stage register of each west bank (B0, B1, B4, B5)
+     - beside columns 0 and 1
+     - 4-to-1 selection, wire of up to about 215 um
+   * - 1
+     - repeater of the whole bus, for the east banks
+     - ahead of column 2
+     - wire of about 290 um
    * - 2
-     - crossbar output register
-     - spine centre
-     - 4-to-1 selection for each bank
+     - crossbar output register of each bank
+     - beside the write pins of columns 0 to 2, at the spine centre for column 3
+     - wire from the stage register (west banks), or 4-to-1 selection after the repeater (east banks)
    * - 3
      - bank input register
      - bank pin edge
-     - wire of up to about 400 um
+     - wire of up to about 220 um (column 3)
    * - 4
      - SRAM write register
      - beside the SRAM pairs
@@ -139,18 +145,53 @@ Reduction
 
 A complete sequence joins the bank's reduce queue in sequence order. The lanes take it in groups of four beats. For each group they take the contributors in ascending order, and within a contributor the four beats. Each lane takes one BF16 element per cycle, so a bank drains ``LANES/16`` contributor beats per cycle. The accumulator of an element starts as the exact FP32 value of contributor 0 and adds every further contributor with an IEEE 754 binary32 addition, rounded to nearest even with subnormals kept. After the last contributor the sum is rounded to BF16, with the rounding rules of the interface.
 
-An accumulator is written again only every four beats (every eight at 8 lanes), so the adder may take up to four pipeline stages without changing the order of additions. ``N`` is taken once when the engine is enabled and changes only through a core reset, so every sequence is summed with the same group size.
+``LANES`` is 8, so a bank drains 0.5 contributor beat per cycle and the eight banks together drain the 4 beats per cycle that ingress delivers. This keeps pace with ingress but leaves no headroom to empty a window after a retransmission (see `Cell count`_). Each lane serves two elements of every beat, so a group of four beats gives it 8 accumulator slots, which it visits in strict rotation. The slots circulate in a ring of the four adder stages and four hold registers, so a sum meets its next element exactly 8 advances after the previous one and the order of additions never changes. ``N`` is taken once when the engine is enabled and changes only through a core reset, so every sequence is summed with the same group size.
 
 Ingress writes have absolute priority on their pair, because their latency is fixed. An ingress write takes at most one pair per cycle, so the read-ahead buffer always finds a free pair among the other three. It fetches any of the next eight beats in lane order whose pair is free, and the lanes consume them in the fixed order. The SRAM output passes the pair multiplexer and is registered next to the macros, so the read fits one cycle.
+
+Lane ports
+~~~~~~~~~~
+
+Every lane of a bank gets the same ``advance``, ``first`` and ``last`` and its own element, so the lanes step together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``clk_core``, ``scan_en``
+     - 1, 1
+     - in
+     - Clock, and the test enable of the lane's clock gate
+   * - ``advance``
+     - 1
+     - in
+     - The lane moves one step. Its registers hold while ``advance`` is low.
+   * - ``first``, ``last``
+     - 1, 1
+     - in
+     - The element is contributor 0's (the sum starts from it) or the last contributor's
+   * - ``element``
+     - 16
+     - in
+     - BF16 element for the next slot of the rotation
+   * - ``result_valid``, ``result``
+     - 1, 16
+     - out
+     - Rounded sum of a slot, in slot order
+
+A lane works only on advances. An element enters the input register on its advance, passes the four adder stages and reaches the output register, rounded, at the sixth advance. ``result_valid`` is high only in a cycle with ``advance`` high, so a result is flagged in the first advance after it reaches the output register and leaves only on a later advance. To push the last results of a sequence out when no further beats follow, the bank runs whole rotations of -0 elements with ``first`` and ``last`` low. Adding -0 leaves every sum unchanged, so these fillers may fall in any slot.
 
 Egress, timeouts and retransmit
 -------------------------------
 
-Results go from the rounding stage into the bank's 16-beat result FIFO and never back to SRAM. A bank raises ``result_ready`` when a whole result of its oldest reduced sequence is held. The sequencer sends at most one pull per cycle, to bank ``B mod 8`` for sequence ``B``, and only while it holds an egress credit, which the pull takes. The pull path is padded to the farthest bank, and the return from the bank output register to the egress port register takes four cycles for every bank. A pull therefore returns its beat a fixed number of cycles later whatever the bank, and beats of two banks never meet on the shared return bus. After beat 15 of sequence ``B`` the bank frees the row and ``B`` advances.
+Results go from the rounding stage into the bank's 16-beat result FIFO and never back to SRAM. A bank raises ``result_ready`` when a whole result of its oldest reduced sequence is held. The sequencer sends at most one pull per cycle, to bank ``B mod 8`` for sequence ``B``, and only while it holds an egress credit, which the pull takes. The pull path is padded to the farthest bank, and every return passes a column, a half and a final register on its way east, so the return from the bank output register to the egress port register takes four cycles for every bank. A pull therefore returns its beat a fixed number of cycles later whatever the bank, and beats of two banks never meet on the shared return bus. After beat 15 of sequence ``B`` the bank frees the row and ``B`` advances.
 
-Egress credits come from the replication stage, one per beat. A credit is held from its pull until the replication stage returns it, about twelve cycles, so the replication stage must be able to grant at least 16 credits for one beat per cycle. After a core reset the engine holds no credits. When ``egr_link_up`` rises, the replication stage grants one credit for each free entry, and an occupied entry gives its credit when it drains, so credits are never granted twice.
+Egress credits come from the replication stage, one per beat. A credit is held from its pull until the replication stage returns it. The engine's share of that loop, from an ``egr_credit`` pulse at its pins to ``egr_valid`` of the beat that the credit allows, is at most 12 cycles. With 16 credits the engine sends one beat per cycle only when the replication stage returns each credit at most 4 cycles after its beat, so the interface asks for at least 16 credits and that return time. After a core reset the engine holds no credits. When ``egr_link_up`` rises, the replication stage grants one credit for each free entry, and an occupied entry gives its credit when it drains, so credits are never granted twice.
 
-The engine keeps ``SEEN_SEQ``, the highest sequence presented with a credit on any port, and sends it to every bank. The timer of a sequence runs only while the sequence is in the window and at or below ``SEEN_SEQ``, so an idle engine never asks for packets that no contributor has sent. When a running timer reaches ``TIMEOUT`` ticks and the sequence is still incomplete, the bank queues a hole report (sequence and missing-contributor bitmap) and restarts the timer. A sequence dropped whole beyond the window during a loss starts its timer as soon as it enters the window, because the contributors have already passed it. It is therefore reported one timeout after it enters, not when it becomes ``B``. When the report queue is full, an expired sequence waits for room. ``rob_rtx`` sends each report as one 64-bit request on the valid and ready port.
+The engine keeps ``SEEN_SEQ``, the highest sequence presented with a credit on any port, and sends it to every bank. The timer of a sequence runs only while the sequence is in the window and at or below ``SEEN_SEQ``, so an idle engine never asks for packets that no contributor has sent. When a running timer has counted ``TIMEOUT`` whole ticks and the sequence is still incomplete, the bank queues a hole report (sequence and missing-contributor bitmap) and restarts the timer. A sequence dropped whole beyond the window during a loss starts its timer as soon as it enters the window, because the contributors have already passed it. It is therefore reported one timeout after it enters, not when it becomes ``B``. When the report queue is full, an expired sequence waits for room. ``rob_rtx`` sends each report as one 64-bit request on the valid and ready port.
 
 Bank partition ports
 --------------------
@@ -171,7 +212,7 @@ Every bank is the same hardened partition, ``rob_bank``, instantiated eight time
    * - ``rst_n``
      - 1
      - in
-     - Synchronous reset, active low, from the engine's reset pipeline, held at least four cycles
+     - Synchronous reset, active low, from a register of the bank's column in the spine, held at least four cycles
    * - ``bank_id``
      - 3
      - in
@@ -179,7 +220,7 @@ Every bank is the same hardened partition, ``rob_bank``, instantiated eight time
    * - ``cfg_enable``
      - 1
      - in
-     - Opens the window. Rises once after reset and stays high until the next reset.
+     - Opens the window. Rises once, after ``rst_n`` has risen, and stays high until the next reset.
    * - ``cfg_group_size``
      - 4
      - in
@@ -211,7 +252,7 @@ Every bank is the same hardened partition, ``rob_bank``, instantiated eight time
    * - ``result_ready``
      - 1
      - out
-     - All 16 beats of the oldest result are held and none has been pulled
+     - All 16 beats of the oldest result are held and none has been pulled (registered)
    * - ``rd_valid``, ``rd_data``
      - 1, 256
      - out
@@ -219,7 +260,7 @@ Every bank is the same hardened partition, ``rob_bank``, instantiated eight time
    * - ``hole_pull``
      - 1
      - in
-     - Asks for one pending hole report
+     - Takes the oldest waiting hole report
    * - ``hole_valid``, ``hole_seq``, ``hole_missing``
      - 1, 28, 8
      - out
@@ -233,13 +274,31 @@ Every bank is the same hardened partition, ``rob_bank``, instantiated eight time
      - in, in, in, out
      - Scan. ``scan_out`` is tied low in the RTL and stitched in the layout.
 
-Every input is registered at the bank's pin edge before any logic, and every output leaves from a register, so the engine and the bank each own whole cycles on the wires between them.
+Every input, the reset included, is registered at the bank's pin edge before any logic, and every output leaves from a register, so the engine and the bank each own whole cycles on the wires between them. The bank's logic therefore takes a reset one edge after its ``rst_n`` pin.
+
+Write path
+~~~~~~~~~~
 
 - A beat at the bank's pins in cycle ``t`` is captured by the bank input register at the end of ``t`` (engine edge 3), by the SRAM write register at the next edge (4), and written into its macro pair at the edge after that (5).
+- The window check runs between edges 3 and 4. A beat inside the window sets its bit in the beat mask table at edge 4, together with the SRAM write register, so a copy of the beat one cycle behind already sees it. The beat's own bit is looked up in parallel, registered at edge 4 and cancels the SRAM write at edge 5 when the beat is already held.
+- ``drop`` is high in cycle ``t+3`` for a beat at the pins in cycle ``t`` that the window rules drop, duplicates included.
+- A slot's completion flag is registered from its mask, one edge after the last mask write. The row joins the reduce queue from that flag, so the reduction reads a row only after every write to it.
+
+Results
+~~~~~~~
+
+- A beat of the last contributor enters the lanes only when the result FIFO has an entry for the result beat that it completes, counting the results still in the lanes. Nothing stalls inside the adder ring.
 - A ``pull`` in cycle ``t`` gives ``rd_valid`` and ``rd_data`` in cycle ``t+2``. The engine sends exactly 16 pulls for each result that it has seen ready, possibly with gaps, and sends none otherwise.
-- A ``hole_pull`` in cycle ``t`` gives ``hole_valid`` in cycle ``t+2``, high with a report when one was pending. The report is then consumed.
-- When ``cfg_enable`` is first seen high, the bank opens its window at ``base = cfg_base_seq + ((bank_id - cfg_base_seq) mod 8)``, the first sequence at or after ``BASE_SEQ`` that belongs to it, and takes ``N`` from ``cfg_group_size``.
+- ``result_ready`` is computed from the registered ``pull``. After the first pull of a result in cycle ``t`` it may still be high in ``t+1`` and is low from ``t+2``. The engine ignores it while it pulls a result and may start on the bank's next result in any later cycle.
 - After the 16th pull of a result the bank frees that row. The row then holds the sequence 64 above, with all beat masks clear and its timer stopped.
+
+Window, timers and hole reports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- When ``cfg_enable`` is first seen high, the bank opens its window at ``base = cfg_base_seq + ((bank_id - cfg_base_seq) mod 8)``, the first sequence at or after ``BASE_SEQ`` that belongs to it, and takes ``N`` from ``cfg_group_size``.
+- A timer counts whole ticks of ``timer_tick``. The tick that follows its start counts as part of one, so a timer expires on the first tick after ``TIMEOUT`` whole ticks, restarts at 1 on that tick, and expires again ``TIMEOUT`` ticks later while its sequence stays incomplete. A timer whose last report still waits holds until the report is taken.
+- A hole report is a snapshot taken at expiry. It keeps the sequence and the missing contributors of that moment, and is sent even when the sequence completes or its row is freed before the report is taken.
+- A ``hole_pull`` in cycle ``t`` takes the oldest waiting report, counted from the row of ``B``, and gives ``hole_valid`` in cycle ``t+2``, high with that report when one was waiting.
 
 Clocks, resets and modes
 ------------------------
@@ -259,9 +318,29 @@ Clocks, resets and modes
 
 ``clk_axil`` is ``clk_core`` divided by two in the chip's clock controller. It arrives on its own port with rising edges aligned to ``clk_core``, and the two are timed as one synchronous pair. No domain is asynchronous. The two clock ports may differ by up to 10 ps at the engine's pins, so the constraints add 10 ps to the uncertainty of every path between the two clocks (29 ps for setup, 18 ps for hold).
 
-Each domain has its own reset, active low and asynchronous at the pin. Both edges of each reset pass a two-flip-flop synchronizer (``rob_reset_sync``), so a reset takes effect and ends on clock edges. Registers behind it use synchronous reset, because ASAP7's scan flip-flops have no asynchronous one. Every ready, valid, credit and link-up output is a register cleared by its domain's synchronized reset. These outputs therefore fall on the clock edge at which the reset takes effect, on timed paths, and need no timing exception. A reset pin reaches only the first stage of its synchronizer, which the constraints bound by one core period. In ``test_mode`` the synchronizer passes the pin, so that capture can reset the design. Clock-gate enables are forced on while their domain is in reset, so gated registers take their reset value.
+Each domain has its own reset, active low and asynchronous at the pin. Both edges of each reset pass a two-stage synchronizer (``rob_reset_sync``), so a reset takes effect and ends on clock edges. The core domain spans the whole die, which one register cannot drive in a cycle, so every unit and every spine column takes the synchronized reset through one more register of its own. The register block's core side has one too.
 
-The configuration registers live in ``clk_axil``. The datapath uses a copy in ``clk_core``, which loads at the end of every core reset and when software writes ``APPLY``. ``ENABLE``, ``GROUP_SIZE`` and ``BASE_SEQ`` are copied only while the copy of ``ENABLE`` is 0, so once the engine is enabled, ``N`` and ``BASE_SEQ`` change only through a core reset. The enabled configuration travels to every bank along the configuration pipeline. The banks open their rows, and ``ing_link_up`` rises, only after it has reached all eight. ``TIMEOUT`` is copied on every ``APPLY``.
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Path from the pin
+     - Takes effect at rising edge
+   * - AXI4-Lite registers
+     - synchronizer
+     - 3rd of ``clk_axil``
+   * - engine units, core domain
+     - synchronizer, unit register
+     - 4th of ``clk_core``
+   * - banks
+     - synchronizer, column register, bank register in the column, register at the bank's pin
+     - 6th of ``clk_core``
+
+Edges are counted from the pin change, and the logic runs again from the same edge after the pin rises. A column sends ``cfg_enable`` to its banks only once their reset has ended, so every bank sees the enable rise. Registers behind the synchronizer use synchronous reset, because ASAP7's scan flip-flops have no asynchronous one. Every ready, valid, credit and link-up output is a register cleared by its domain's reset, so it falls on the edge at which the reset takes effect, on a timed path, and needs no timing exception. The AXI4-Lite ready and valid outputs are also gated by the synchronizer's output register, so they fall one edge earlier. Clock-gate enables are forced on while their domain is in reset, so gated registers take their reset value.
+
+In functional mode a reset pin reaches only the first stage of its synchronizer, which the constraints bound by one core period. The synchronizer's output also passes a gate through which the pin asserts the reset at once while ``test_mode`` is high, so that capture can reset the design. The release still passes both stages. Case analysis holds ``test_mode`` at 0 in functional mode, which blocks that gate, so no other path from a reset pin is timed there.
+
+The configuration registers live in ``clk_axil``. The datapath uses a copy in ``clk_core``, which loads at the end of every core reset and when software writes ``APPLY``. ``ENABLE``, ``GROUP_SIZE`` and ``BASE_SEQ`` are copied only while the copy of ``ENABLE`` is 0, so once the engine is enabled, ``N`` and ``BASE_SEQ`` change only through a core reset. The enabled configuration passes a register at the spine centre and one in every column on its way to the banks. The banks open their rows, and ``ing_link_up`` rises, only after it has reached all eight. Status on its way from the west end to the register block passes two registers, at the centre and at the east end. ``TIMEOUT`` is copied on every ``APPLY``.
 
 A reset of the AXI domain alone returns the AXI port to idle. At its end the registers load back from the core copy, so software reads the configuration in use and traffic continues unchanged. A reset of the core domain alone empties the engine, drops both link-up outputs, keeps the registers and starts again at ``BASE_SEQ``. No port accepts a transfer while the logic behind it is in reset.
 
@@ -278,12 +357,30 @@ A reset of the AXI domain alone returns the AXI port to idle. At its end the reg
      - both at 10 ns
      - 1, 1
 
-Full scan uses ASAP7 scan flip-flops in 40 chains. Each bank has four, the engine has seven in ``clk_core`` and one in ``clk_axil``, and no chain crosses a clock domain. Clock gates (``ICGx1`` behind ``rob_clock_gate``) take ``scan_en`` on their test enable. The interface gives the chain numbering.
+Full scan uses ASAP7 scan flip-flops in 40 chains, and no chain crosses a clock domain. The flow swaps every flip-flop for its scan twin after the floorplan and stitches the chains by location after global placement, so each chain follows the placed cells. The chain lengths below come from the chain reports of the flow at 8 lanes. Clock gates (``ICGx1`` behind ``rob_clock_gate``) take ``scan_en`` on their test enable. The interface gives the chain numbering.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops
+     - Flip-flops in each chain
+   * - 0 to 31, four in each bank
+     - the bank's 12,188
+     - 3,047
+   * - 32 to 38
+     - the engine's 10,463 in ``clk_core``
+     - 1,494 or 1,495
+   * - 39
+     - the engine's 136 in ``clk_axil``
+     - 136
+
+The scan ports stand with the clocks, resets and ``test_mode`` on the north edge at the centre line, on M7. In functional mode the tester holds them still, so the functional constraints give ``scan_in`` and ``scan_out`` a budget of 0 ps outside the engine. In shift mode every port but AXI4-Lite takes 3,000 ps of the 10 ns period outside the engine.
 
 Floorplan
 ---------
 
-The engine is about twice as wide as tall. The banks stand in two rows of four along an east-west spine that holds the engine's own logic, with the crossbar at its centre. All eight banks share one outline. The north row (B0 to B3, west to east) is mirrored about the horizontal axis and the south row (B4 to B7) is not, so that every bank's pins face the spine.
+The engine is about twice as wide as tall. The banks stand in two rows of four along an east-west spine that holds the engine's own logic, with the crossbar spread from its west end to its centre. All eight banks share one outline. The north row (B0 to B3, west to east) is mirrored about the horizontal axis and the south row (B4 to B7) is not, so that every bank's pins face the spine.
 
 Bank outline
 ~~~~~~~~~~~~
@@ -315,65 +412,118 @@ You size a bank from its registers, which are counted at scan-flop area, and its
      - 18,470 / 0.63
      - 29,320 um2
 
-A mean of 0.08 or 0.12 um2 for the other cells moves the core to 28,550 or 30,090 um2. The first estimate of 180 x 160 um (28,800 um2) would sit at 64.1%. The bank outline is therefore set to 181.44 x 162.00 um, which is 3,360 placement sites of 0.054 um and 600 rows of 0.270 um, or 29,393 um2 at an estimated 62.8%. The row count is even, so a mirrored bank presents the same rail order at both edges. The width is also a whole number of M5 tracks (3,780 of 0.048 um) for the pins on the spine edge. The utilization as placed comes from the trial placement of the bank, recorded in the runs table.
+A mean of 0.08 or 0.12 um2 for the other cells moves the core to 28,550 or 30,090 um2. The first estimate of 180 x 160 um (28,800 um2) would sit at 64.1%, and this plan first set the outline to 181.44 x 162.00 um (29,393 um2 at an estimated 62.8%).
 
-Inside a bank the eight SRAMs stand in one row along the edge away from the spine. Each ``fakeram_256x128`` has its pins on one long edge, on M4, so the macros are paired with their pin edges facing a shared channel of 5 um that holds no cells. Four pairs of 38.44 um take 153.76 um of the width and leave a column of 27.68 um at one end, wide enough that its rows get tap cells. The band of 78 um between the SRAM row and the pin edge holds the lanes, accumulators, read-ahead buffer and result FIFO. The 63% counts the macros, so the cells cover only about 44% of the 16,480 um2 left to them. The macros block M1 to M4 only. The shared write data runs along the SRAM row on M6 above the macros, and the read data leaves each pin channel for the band on M5.
+The flow derives the outline from the synthesized netlist in the same way. It counts every flip-flop at the area of the scan twin that replaces it, adds the macros and the tap cells, and divides by 0.63. The width is fixed at 180.00 um, which with the channel gives the engine a bank pitch on the 0.432 um grid. The core height is rounded up to 2.16 um, on which rows (0.27 um) and M4 tracks (0.048 um) line up, and a margin of 2.16 um surrounds the core. The core height is therefore a multiple of 8 rows, so a mirrored bank presents the same rail order at both edges. The outline follows every synthesis, so it changes with ``LANES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Bank
+     - Core
+     - Utilization
+   * - plan estimate, 16 lanes
+     - 181.44 x 162.00 um
+     - 181.44 x 162.00 um
+     - 62.8%, estimated
+   * - run 1, 16 lanes
+     - 180.00 x 177.12 um
+     - 175.66 x 172.80 um
+     - 63.1%, as placed
+   * - floorplan stage at 8 lanes
+     - 180.00 x 166.32 um
+     - 175.66 x 162.00 um
+     - 62.3%, planned from synthesis
+
+Run 1 measured the bank taller than the estimate because it holds more registers than the table above lists (13,187 against 12,700 at 16 lanes). The runs table records the outline of each run.
+
+Inside a bank the eight SRAMs stand in one row along the edge away from the spine. Each ``fakeram_256x128`` has its pins on one long edge, on M4, so the macros are paired with their pin edges facing a shared channel. The flow spreads the four pairs over the core width, which makes each pin channel 10.31 um wide. The band between the SRAM row and the pin edge (88.8 um in run 1) holds the lanes, accumulators, read-ahead buffer and result FIFO. The 63% counts the macros, so in run 1 the cells cover only about 41% of the 19,118 um2 left to them. The macros block M1 to M4 only. The shared write data runs along the SRAM row on M6 above the macros, and the read data leaves each pin channel for the band on M5. The bank's pins are on M5 on the spine edge, with the write beat in the west third, the result in the east third, and control and scan in the middle around the clock pin.
 
 Die
 ~~~
 
-The die is derived from the bank outline, the channels, the spine and the keep-out. Channels between banks are 5.022 um (93 sites).
+The die follows from the bank outline, the spine and the aspect ratio. The core holds two bank rows and a spine of at least 111 um, rounded up to 2.16 um, inside a margin of 2.16 um. The width is twice the height, rounded up to the 0.432 um grid. The table gives the die that run 1 measured, with its 16-lane banks.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Arithmetic
-     - Result
-   * - north row, B0 to B3
-     - 4 x 181.44 + 3 x 5.022
-     - 740.83 um
-   * - south row, B4 to B6
-     - 3 x 181.44 + 2 x 5.022
-     - 554.36 um
-   * - width ``W``
-     - keep-out west edge ``2W/3 - 22.5`` at least 554.36 + 5.022
-     - ``W`` at least 872.83, set to 872.856 um (16,164 sites)
-   * - keep-out
-     - centre at ``W/3`` = 290.95 um from the east corner
-     - x 559.40 to 604.40, y 0 to 45
-   * - B7
-     - one channel east of the keep-out
-     - x 609.44 to 790.88
+     - Run 1
+   * - core height
+     - 2 x 177.12 + 111, rounded up to 2.16 um
+     - 466.56 um
+   * - spine
+     - 466.56 - 2 x 177.12
+     - 112.32 um (416 rows)
    * - height ``H``
-     - south row, spine and north row, 162.0 + 113.4 + 162.0
-     - 437.4 um (1,620 rows)
-   * - aspect
-     - 872.856 / 437.4
-     - 2.0
+     - 466.56 + 2 x 2.16
+     - 470.88 um
+   * - width ``W``
+     - 2 x ``H``, rounded up to the 0.432 um grid
+     - 942.19 um (2,181 steps)
+   * - keep-out
+     - centre at ``W/3`` = 314.06 um from the east corner
+     - x 605.63 to 650.63, y 0 to 45
+   * - bank pitch
+     - 180.00 + 5.328 (channel)
+     - 185.328 um, 429 steps of 0.432 um
 
-The south row sets the width, because B4 to B6 and the keep-out must fit west of B7. The north row therefore ends 132 um short of the east edge. This north-east strip (x 745.85 to 872.86, 127.0 x 162 um) holds ``rob_csr`` under the AXI4-Lite pins. The strip beyond B7 (82 x 162 um) takes the overflow of ``rob_egress`` and ``rob_rtx`` from the east end of the spine. The gap between B6 and B7 (55.08 um) is the one place where two banks stand more than 10 um apart, because it holds the keep-out. The first estimate of 862 x 431 um came from banks of 180 x 160 um, 2.2 um between B6 and the keep-out and a spine of 111 um.
+At 8 lanes the floorplan stage derives a die of 898.56 x 449.28 um from the 166.32 um bank, with the keep-out at x 576.54 to 621.54, and the spine stays 112.32 um. The first estimate in this plan was 872.86 x 437.4 um, from banks of 181.44 x 162.00 um and a spine of 113.4 um.
+
+The banks stand at the bank pitch from the west edge of the core, so every bank's pins land on M5 tracks. The keep-out splits the south row: B4 to B6 stand from the west, and B7 stands one channel east of the keep-out, on the 0.432 um grid. The origins below are those of the 942.19 um die. There the gap from B6 to B7 is 103.4 um and holds the keep-out. It is the one place where two banks stand more than 10 um apart. A channel narrower than 14 um, between two banks or between a bank and the keep-out, holds no rows, because its rows would get no tap cells. Only wires pass through it.
 
 .. list-table::
    :header-rows: 1
 
    * - Bank
-     - Origin x, y (um)
+     - Origin x (um)
+     - Origin y (um)
      - Orientation
-   * - B0, B1, B2, B3
-     - 0, 186.462, 372.924, 559.386 at y 275.4
+   * - B0 to B3
+     - 2.16 + 185.328 ``k`` for B\ ``k``
+     - 291.60
      - mirrored about the horizontal axis
-   * - B4, B5, B6
-     - 0, 186.462, 372.924 at y 0
+   * - B4 to B6
+     - 2.16 + 185.328 (``k`` - 4) for B\ ``k``
+     - 2.16
      - as drawn
    * - B7
-     - 609.444 at y 0
+     - 656.21, one channel east of the keep-out
+     - 2.16
      - as drawn
+
+The north row ends at x 738.14. The north-east strip beyond it (x 743.47 to 940.03) holds ``rob_csr`` under the AXI4-Lite pins. The rows east of B7 (x 836.21 to 940.03) take the overflow of ``rob_egress`` and ``rob_rtx`` from the east end of the spine.
 
 Spine
 ~~~~~
 
-The spine is as tall as its busiest cut needs. Just west of the centre it carries about 2,900 horizontal wires: 1,320 of ingress, 1,190 to the four west banks (4 x 297), 300 of return bus, pulls and status, and 90 of configuration and hole reports. They run on the horizontal layers M2, M4 and M6. M7, the engine's only layer over the banks, runs north and south.
+The spine holds the engine's own units between the two bank rows. Its horizontal wires run on M2, M4 and M6. M7, the engine's only layer over the banks, runs north and south. Because the crossbar follows the ingress bus east, one copy of the bus passes every cut from the west end to the centre. The busiest cut lies between column 1 and the spine centre, where the return data of columns 0 and 1 runs east to its half register beside column 2 alongside the repeated bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires crossing the cut west of column 2
+     - Count
+   * - repeated ingress bus, 4 x (256 + 40 + 1)
+     - 1,188
+   * - credits of the east banks, after the repeater
+     - 16
+   * - return data of columns 0 and 1, 2 x 257, and four select copies
+     - 518
+   * - hole reports of columns 0 and 1, 2 x (28 + 8 + 1)
+     - 74
+   * - pulls, hole pulls, ready flags and drop counts of columns 0 and 1
+     - 16
+   * - configuration to columns 0 and 1 (enable, ``N``, ``BASE_SEQ``, ``TIMEOUT``, ``SEEN_SEQ``, tick)
+     - 78
+   * - status from the west end, and the accepted flags for the sequence tracker
+     - 8
+   * - total
+     - 1,898
+
+In run 1 the whole crossbar stood at the centre, where the same cut carried about 2,900 wires, and global placement estimated the spine west of the centre at 1.45 to 1.8 times its horizontal capacity.
 
 .. list-table::
    :header-rows: 1
@@ -394,12 +544,12 @@ The spine is as tall as its busiest cut needs. Just west of the centre it carrie
      -
      - 64.2
 
-The wires are given 40% of these tracks, because M2 also serves the pin access and rails of the spine's own cells, M6 carries the spine's power straps, and the crossbar's multiplexers need local tracks. The cut then needs 2,900 / (64.2 x 0.40) = 113 um, set to 113.4 um (420 rows). The first estimate of 111 um stands for 41% of the tracks. The congestion as routed comes from the global route of the engine level, recorded in the runs table.
+The wires were given 40% of these tracks, because M2 also serves the pin access and rails of the spine's own cells, M6 carries the spine's power straps, and the crossbar's multiplexers need local tracks. At 40% the 1,898 wires need 1,898 / (64.2 x 0.40) = 74 um. The flow keeps the spine at the first estimate of at least 111 um, and the 112.32 um that it gives takes these wires on 26% of the tracks, which leaves room for the engine's own cells. The congestion as routed comes from the global route of the engine level, recorded in the runs table.
 
 Keep-out
 ~~~~~~~~
 
-The die's thermal and process monitor takes 45 x 45 um on the south edge, with its centre a third of the width in from the east corner (x 559.40 to 604.40, y 0 to 45). No cells of the engine go there, and no metal of the engine crosses it except M7 signals. The M8 and M9 straps stop at its edges, and B6 and B7 are fed from the straps around it.
+The die's thermal and process monitor takes 45 x 45 um on the south edge, with its centre a third of the width in from the east corner (x 605.63 to 650.63, y 0 to 45 in run 1). No cells of the engine go there, and no metal of the engine crosses it except M7 signals. The M8 and M9 straps stop at its edges, and B6 and B7 are fed from the straps around it.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -413,7 +563,7 @@ Pins and layers
      - Layers
    * - ingress
      - 1,317
-     - west, within the spine (y 162.0 to 275.4)
+     - west, within the spine (y 179.28 to 291.60 in run 1)
      - M4 and M6
    * - egress and retransmit
      - 365
@@ -432,7 +582,7 @@ Pins and layers
      - the bank's spine edge, clock pin at its middle
      - M5
 
-The west edge of the spine has 2,362 M4 and 1,771 M6 tracks, so the ingress pins fit on every other track of each layer. The clock, reset and scan pins sit above B2 and reach the spine on M7. Partitions route M1 to M6, the engine up to M7, and M8 and M9 carry power only.
+The west edge of the spine has 2,340 M4 and 1,755 M6 tracks, so the ingress pins fit on every other track of each layer. The clock, reset, scan and test pins sit above B2, 0.256 um apart outwards from the clock at the centre, and reach the spine on M7. Partitions route M1 to M6, the engine up to M7, and M8 and M9 carry power only.
 
 Power grid
 ~~~~~~~~~~
@@ -466,7 +616,7 @@ The specification assumes 3 mW for each payload SRAM. The ``fakeram_256x128`` Li
 Clock tree
 ~~~~~~~~~~
 
-``clk_core`` enters at the north edge on the centre line and reaches the spine centre on M7. The engine tree starts there and reaches the eight bank clock pins and the engine's register groups (ingress at the west end, crossbar at the centre, taps along the spine, egress and retransmit at the east end). Each bank's own tree is balanced to one insertion delay, and the engine tree matches it at its own port registers. Registers on port paths lie within 30 ps of their mean arrival at every corner, at both levels. ``clk_axil`` has its own tree to the north-east strip, balanced to ``clk_core`` at the registers that cross between the two. Clock slew at the typical corner is held to 60 ps. The insertion delay and skew as built come from placed timing of both levels, recorded in the runs table.
+``clk_core`` enters at the north edge on the centre line and reaches the spine centre on M7. The engine tree starts there and reaches the eight bank clock pins and the engine's register groups (ingress, allocator and credit check at the west end, crossbar slices and spine pipelines along the spine, egress and retransmit at the east end). Each bank's own tree is balanced to one insertion delay, and the engine tree matches it at its own port registers. Registers on port paths lie within 30 ps of their mean arrival at every corner, at both levels. ``clk_axil`` has its own tree to the north-east strip, balanced to ``clk_core`` at the registers that cross between the two. Clock slew at the typical corner is held to 60 ps. The insertion delay and skew as built come from placed timing of both levels, recorded in the runs table.
 
 Timing budget
 -------------
@@ -496,7 +646,7 @@ A stage is budgeted against what a 640 ps cycle leaves for logic and wire at SS.
    * - after the 5% data derate (452 / 1.05)
      - 430
 
-Derating the clock to output as well leaves 426 ps. A long spine leg carries no logic and is repeated on M6 with strong buffers, at about 45 ps per 100 um with the platform's wire RC, so 430 um takes about 195 ps.
+Derating the clock to output as well leaves 426 ps. A long spine leg is repeated on M6 with strong buffers, at about 45 ps per 100 um with the platform's wire RC, so 430 um takes about 195 ps. A 4-to-1 selection of the beat, driven by one of the four select copies, is taken at 110 ps.
 
 .. list-table::
    :header-rows: 1
@@ -505,18 +655,22 @@ Derating the clock to output as well leaves 426 ps. A long spine leg carries no 
      - Path
      - Estimate
      - Margin
-   * - edge 0 to 1
-     - ingress port register to centre register, 430 um, no logic
-     - 215 ps (195 wire, 20 first driver)
-     - 215 ps
-   * - edge 1 to 2
-     - centre register to crossbar output register, 4-to-1 selection for each bank, about 150 um of local wire
-     - 180 ps
-     - 250 ps
-   * - edge 2 to 3
-     - crossbar output register to bank input register, 346 um along the spine to B0 or B4 and 57 um across it
-     - 230 ps (180 wire, 20 driver, 30 inside the bank)
+   * - edge 0 to 1, east banks
+     - ingress port register to the repeater, about 290 um, no logic
+     - 150 ps (130 wire, 20 driver)
+     - 280 ps
+   * - edge 0 to 1, west banks
+     - ingress port register to the stage register of column 1, up to about 215 um, 4-to-1 selection
+     - 230 ps (100 wire, 20 driver, 110 selection)
      - 200 ps
+   * - edge 1 to 2
+     - repeater to the output register of column 3 at the centre, about 200 um, 4-to-1 selection
+     - 220 ps (90 wire, 20 driver, 110 selection)
+     - 210 ps
+   * - edge 2 to 3
+     - output register of column 3 to the bank input register of B3 or B7, about 165 um along the spine and 57 um across it
+     - 150 ps (100 wire, 20 driver, 30 inside the bank)
+     - 280 ps
    * - edge 3 to 4
      - bank input register to SRAM write register, 28-bit window compare, one of 1,024 mask bits, pair and address
      - 300 ps
@@ -530,15 +684,15 @@ Derating the clock to output as well leaves 426 ps. A long spine leg carries no 
      - 450 ps of 640 (240 + 68 + 47, then 38 + 19 + 37)
      - 190 ps
    * - lane adder
-     - one of three FP32 adder stages inside the four-cycle accumulator loop
+     - one of the four FP32 adder stages in the accumulator ring
      - 200 to 250 ps
      - 180 to 230 ps
    * - allocator
-     - request counts less credits in flight, round robin for each bank and each port
+     - request counts less credits in flight, round robin for each bank and each port, at the west end
      - 300 ps
      - 130 ps
    * - spine legs
-     - pull, return bus, status and configuration, at most 430 um and one merge gate at a return-bus tap
+     - pull, return bus, status and configuration, at most about 430 um (a column's return register to its half register) and one merge gate
      - 240 ps
      - 190 ps
 
@@ -547,7 +701,7 @@ Each estimate is a sum of gate and wire delays by hand, and every SRAM figure re
 Bank port budgets
 ~~~~~~~~~~~~~~~~~
 
-Every bank input is driven from an engine register in the spine, and every bank output is captured by one. The worst input is the beat from the crossbar output register at the centre to B0 or B4. The worst output leg is from a bank pin to its tap register in the spine, at most 150 um. The budgets count from the mean clock arrival at the port registers, which the engine tree matches at both levels.
+Every bank input is driven from an engine register in the spine, and every bank output is captured by one. The worst input is the beat from the output register of column 3 at the centre to B3 or B7. The worst output leg is from a bank pin to its tap register in the spine, at most 150 um. The budgets count from the mean clock arrival at the port registers, which the engine tree matches at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +712,7 @@ Every bank input is driven from an engine register in the spine, and every bank 
      - Bank side, worst
    * - inputs, maximum delay
      - 400 ps
-     - 94 + 180 + 20 = 294 ps, 309 derated, 328 with half the OCV, 72 ps margin
+     - 94 + 100 + 20 = 214 ps, 225 derated, 244 with half the OCV, 156 ps margin
      - 240 ps left, needs 42 (pin to register) + 38 + 19 + 19 = 118 ps, 122 ps margin
    * - outputs, maximum delay
      - 400 ps
@@ -576,7 +730,9 @@ Cell count
 
 The plan gives 8 x 37,000 + 28,500 = 324,500 synthesized cells at 16 lanes. ``LANES`` is the sizing parameter, 16 planned and 8 to 16 accepted. It must divide the 16 elements of a beat, so only 8 and 16 are possible. It is a constant of ``rob_pkg``, because the bank is instantiated without parameter overrides. At 16 lanes a bank drains one beat per cycle, so the engine empties a window after a retransmission at twice the ingress rate. At 8 lanes it only keeps pace.
 
-The first synthesis counts the bank at both values and the engine level once. ``LANES`` is then set to the value whose total as placed over both levels comes nearest 320,000 cells. The count as placed includes the buffers, clock tree and hold cells that the flow adds, and leaves out taps and fillers, which carry no function. Each level's locked ``cells`` (74,000 and 57,000) is twice its own estimate and only guards synthesis.
+``LANES`` is set to the value whose total as placed over both levels comes nearest 320,000 cells. The count as placed includes the buffers, clock tree and hold cells that the flow adds, and leaves out taps and fillers, which carry no function (``make count-cells``). Each level's locked ``cells`` (74,000 and 57,000) is twice its own estimate and only guards synthesis.
+
+The first placement (run 1) counted 386,316 cells over both levels at 16 lanes, 21% over 320,000. A lane took about 1,290 cells at 16 lanes and 1,570 at 8 in its own synthesis, so 8 lanes take about 8,000 cells off each bank and bring the estimate to about 322,000. ``LANES`` is therefore 8. A bank then drains 0.5 beat per cycle, which keeps pace with ingress but leaves no headroom after a retransmission. The sustained workload of the testbench still reaches ``ingress_rate_pct`` 99.53 at ``N`` = 8, and the one-bank run measures a drain rate of 0.500.
 
 .. list-table::
    :header-rows: 1
@@ -586,16 +742,19 @@ The first synthesis counts the bank at both values and the engine level once. ``
      - Measured
    * - bank, synthesized, 16 lanes
      - 37,000
-     - first synthesis, runs table
+     - 41,359 (run 1)
    * - bank, synthesized, 8 lanes
      -
-     - first synthesis, runs table
+     - 32,992 (synthesis at 8 lanes)
    * - engine level, synthesized
      - 28,500
-     - first synthesis, runs table
-   * - both levels, as placed
+     - 26,979 (run 1, crossbar at the centre)
+   * - both levels, as placed, 16 lanes
      - 320,000 (target)
-     - trial placement, runs table
+     - 386,316 (run 1)
+   * - both levels, as placed, 8 lanes
+     - about 322,000, from run 1
+     - not yet counted in a recorded run
 
 Sign-off names
 --------------

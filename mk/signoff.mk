@@ -15,7 +15,7 @@ endef
 signoff-bank: gds-bank views-bank
 	$(call signoff_level,rob_bank)
 
-signoff-engine: gds-engine signoff-bank
+signoff-engine: gds-engine views-engine signoff-bank
 	$(call signoff_level,rob_engine)
 
 # The project's own checks of what the command doesn't measure
