@@ -33,8 +33,11 @@ foreach bterm [$block getBTerms] {
       } elseif {[$box yMax] >= [$die yMax]} {
         set edge north
         set along $x
-      } else {
+      } elseif {[$box yMin] <= [$die yMin]} {
         set edge south
+        set along $x
+      } else {
+        set edge area
         set along $x
       }
       lappend rows [list $edge $along [$bterm getName] [$bterm getIoType] $layer $x $y]
@@ -44,7 +47,7 @@ foreach bterm [$block getBTerms] {
 
 # write one file an edge, in order along it
 set written 0
-foreach edge {west east north south} {
+foreach edge {west east north south area} {
   set chosen [lsort -real -index 1 [lsearch -all -inline -index 0 $rows $edge]]
   if {![llength $chosen]} {
     continue
