@@ -97,7 +97,9 @@ if {$level eq "rob_bank"} {
     place_macro -macro_name [$first getName] -location [list $x $core_bottom] -orientation MY -exact
     set x [expr {ceil(($x + $sram_width + $channel) / $site_width) * $site_width}]
     place_macro -macro_name [$second getName] -location [list $x $core_bottom] -orientation R0 -exact
-    set x [expr {ceil(($x + $sram_width) / $site_width) * $site_width}]
+
+    # Abut the next pair back to back: snapped to the site grid, the two obstructions stood 20 nm apart and broke M4 spacing.
+    set x [expr {$x + $sram_width}]
     puts [format "flow: pair %s | %s, channel %.2f um" [$first getName] [$second getName] $channel]
   }
 }
@@ -182,6 +184,57 @@ if {$level eq "rob_engine"} {
   foreach layer [$tech getLayers] {
     if {[$layer getType] eq "ROUTING" && [$layer getName] ne $keepout_layer} {
       odb::dbObstruction_create $block $layer {*}[lmap value $keepout {expr {round($value * $dbu)}}]
+    }
+  }
+}
+
+# Take the rows out of the narrow channels
+# A channel under 14 um between two banks, or between a bank and the keep-out, gets no tap cells,
+# and the macros on both sides leave its cells no horizontal track, so the router overflows at
+# its mouth. Only wires pass through it.
+if {$level eq "rob_engine"} {
+  set narrow [expr {round(14.0 * $dbu)}]
+  set obstacles [list [list $keepout_left $keepout_bottom $keepout_right $keepout_top]]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach first $obstacles {
+    foreach second $obstacles {
+      lassign $first west_left west_bottom west_right west_top
+      lassign $second east_left east_bottom east_right east_top
+      set channel_bottom [expr {max($west_bottom, $east_bottom)}]
+      set channel_top [expr {min($west_top, $east_top)}]
+      if {$east_left <= $west_right || $east_left - $west_right >= $narrow || $channel_top <= $channel_bottom} {
+        continue
+      }
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $channel_top || [$box yMax] <= $channel_bottom
+            || [$box xMax] <= $west_right || [$box xMin] >= $east_left} {
+          continue
+        }
+        lassign [$row getOrigin] x y
+        set site [$row getSite]
+        set pitch [$row getSpacing]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set direction [$row getDirection]
+        set sites [$row getSiteCount]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($west_right - $x) / $pitch}]
+        if {$west_sites > 0} {
+          odb::dbRow_create $block ${name}_w $site $x $y $orient $direction $west_sites $pitch
+        }
+        set east_x [expr {$x + int(ceil(double($east_left - $x) / $pitch)) * $pitch}]
+        set east_sites [expr {$sites - ($east_x - $x) / $pitch}]
+        if {$east_sites > 0} {
+          odb::dbRow_create $block ${name}_e $site $east_x $y $orient $direction $east_sites $pitch
+        }
+      }
+      puts [format "flow: channel x %.2f to %.2f um, y %.2f to %.2f um left without rows" \
+        [expr {$west_right / double($dbu)}] [expr {$east_left / double($dbu)}] \
+        [expr {$channel_bottom / double($dbu)}] [expr {$channel_top / double($dbu)}]]
     }
   }
 }

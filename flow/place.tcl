@@ -10,6 +10,9 @@ source_hook place
 # Spread the cells for timing and routing room
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Stitch the scan chains by location
+source $flow_dir/scan_stitch.tcl
+
 # Repair slew, load and fanout
 # The scan enable is held at 0 in the functional mode, so its port net is repaired explicitly.
 estimate_parasitics -placement

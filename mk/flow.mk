@@ -135,3 +135,33 @@ place-engine: $(FLOW_ENGINE)/5_place.odb $(FLOW_ENGINE)/reports/5_place_summary.
 flow: place-bank gds-bank views-bank place-engine
 picture: $(FLOW_BANK)/place.png $(FLOW_ENGINE)/place.png
 FORCE:
+
+# Engine stages after placement
+.PHONY: cts-engine route-engine eco-engine finish-engine gds-engine views-engine bumps-engine
+cts-engine: $(FLOW_ENGINE)/6_cts.odb
+route-engine: $(FLOW_ENGINE)/7_route.odb
+eco-engine: $(FLOW_ENGINE)/8_eco.odb
+finish-engine: $(FLOW_ENGINE)/9_final.odb
+
+# GDS of the engine, with each bank's stream in place of its abstract
+ENGINE_GDS_BLOCKS := rob_bank,$(FLOW_BANK)/views/rob_bank.lef,$(FLOW_BANK)/final.gds
+$(FLOW_ENGINE)/final.gds: $(FLOW_ENGINE)/final.sha $(FLOW_BANK)/final.gds $(FLOW_BANK)/views/rob_bank.lef
+	@echo "flow: rob_engine GDS with the banks merged"
+	@$(call flow_log,rob_engine,$(KLAYOUT) -zz -r flow/gds.py -rd level=rob_engine -rd def=$(FLOW_ENGINE)/9_final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR) -rd blocks="$(ENGINE_GDS_BLOCKS)",final_gds)
+gds-engine: $(FLOW_ENGINE)/final.gds
+
+# Engine views, one corner a session
+ENGINE_VIEWS := $(FLOW_ENGINE)/views/rob_engine.lef $(FLOW_ENGINE)/views/rob_engine_ss.lib $(FLOW_ENGINE)/views/rob_engine_ff.lib
+$(FLOW_ENGINE)/views/rob_engine_%.sha: $(FLOW_ENGINE)/9_final.odb FORCE
+	@$(call flow_stamp,$@,$< flow/views.tcl $(FLOW_SCRIPTS) flow/closing.tcl flow/rob_engine.tcl $(rob_engine_SDC) $(BANK_VIEWS))
+$(FLOW_ENGINE)/views/rob_engine_%.lib: $(FLOW_ENGINE)/views/rob_engine_%.sha
+	@echo "flow: rob_engine views at $*"
+	@$(call flow_log,rob_engine,$(call flow_env,rob_engine) CORNERS=$* VIEW_STAGE=9_final $(PNR) $(PNR_FLAGS) flow/views.tcl,views_$*)
+$(FLOW_ENGINE)/views/rob_engine.lef: $(FLOW_ENGINE)/views/rob_engine_ss.lib
+.SECONDARY: $(FLOW_ENGINE)/views/rob_engine_ss.sha $(FLOW_ENGINE)/views/rob_engine_ff.sha $(FLOW_ENGINE)/final.sha
+views-engine: $(ENGINE_VIEWS)
+
+# Bump feed points for the engine's IR drop, from its power grid
+signoff/rob_engine_bumps.toml: $(FLOW_ENGINE)/4_pdn.odb scripts/bump_sources.tcl
+	@tclsh scripts/bump_sources.tcl $(FLOW_ENGINE)/4_pdn.def $@
+bumps-engine: signoff/rob_engine_bumps.toml

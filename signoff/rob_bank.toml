@@ -4,7 +4,7 @@ design = "designs/rob_bank.json"
 
 [files]
 synth = "build/rob_bank/1_synth.v"
-def = "build/rob_bank/final.def"
+def = "build/rob_bank/9_final.def"
 gds = "build/rob_bank/final.gds"
 
 [[mode]]
