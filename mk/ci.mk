@@ -29,10 +29,10 @@ test-function:
 	@echo "test: sign-off function checks of the bank"
 	$(SIGNOFF) run signoff/rob_bank.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_bank_function
 	@echo "test: sign-off function checks of the engine"
-	$(SIGNOFF) run signoff/rob_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_engine_function
+	$(SIGNOFF) run signoff/rob_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_engine_function
 
 # both levels through the layout flow
-test-flow: flow flow-result
+test-flow: gds-bank views-bank route-engine flow-result
 
 # constraints and taps of each placed level
 test-early:
