@@ -168,11 +168,19 @@ module rob_engine_tb;
     .rtx_valid      (rtx_valid),
     .rtx_data       (rtx_data),
     .rtx_ready      (rtx_ready),
+    .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
+    .s_axil_wvalid  (s_axil_wvalid),
     .s_axil_wready  (s_axil_wready),
     .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
     .s_axil_arready (s_axil_arready),
-    .s_axil_rvalid  (s_axil_rvalid)
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp)
   );
 
   // stimulus state
@@ -197,6 +205,7 @@ module rob_engine_tb;
   int          agent_delay;
   response_t   responses [$];
   logic [35:0] report_log [$];
+  longint      report_cycle [$];
 
   // Generate both clocks in one process so that their rising edges fall in one time step
   initial begin
@@ -552,6 +561,7 @@ module rob_engine_tb;
       response.missing = rtx_data[35:28];
       responses.push_back(response);
       report_log.push_back({rtx_data[63:36], rtx_data[35:28]});
+      report_cycle.push_back(scoreboard.cycle);
     end
     while (responses.size() > 0 && responses[0].due <= scoreboard.cycle) begin
       response = responses.pop_front();
@@ -610,7 +620,32 @@ module rob_engine_tb;
       fail($sformatf("ingress rate %0.2f%% below %0.0f%%", rate, RATE_GOAL));
     end
     wait_results(seq_add(base, count), 40 * count);
+    if (group_size == PORTS) begin
+      fairness_probe(seq_add(base, count));
+    end
     check_counters();
+  endtask
+
+  // Give every port three packets for every bank at once, so that every request count stays at 7,
+  // and measure the longest wait of any port and bank for its next credit
+  task automatic fairness_probe(input int unsigned first);
+    int count;
+    count = 3 * BANKS;
+    sender.start_probe();
+    for (int i = 0; i < count; i++) begin
+      for (int c = 0; c < PORTS; c++) begin
+        sender.push_packet(c, seq_add(first, i), c, current_salt, data_mode, 0);
+      end
+    end
+    wait_sender_empty(2000);
+    sender.stop_probe();
+    $display("FIGURE credit_wait_max %0d", sender.probe_wait_max);
+    $display("[%s] every request count at 7 for %0d cycles, longest wait for a credit %0d cycles, %0d of %0d pairs without one",
+             test_name, sender.probe_cycles, sender.probe_wait_max, sender.probe_starved, PORTS * BANKS);
+    if (sender.probe_cycles == 0) begin
+      fail("request counts never all at 7 in the fairness probe");
+    end
+    wait_results(seq_add(first, count), 4000);
   endtask
 
   // Four ports feeding one bank: the result latency at two group sizes gives the drain rate
@@ -671,52 +706,183 @@ module rob_engine_tb;
     int unsigned base;
     int unsigned hole;
     int unsigned partial;
+    int unsigned first_lost;
+    int unsigned cut;
+    int unsigned sequence_number;
     int          group_size;
+    int          contributor;
+    int          held_back [int];
+    bit          reported;
     longint      reports_before;
+    beat_t       item;
     group_size = 6;
-    base = 32'h0345_6780;
+    base = 992;
     hole = seq_add(base, 8);
-    partial = seq_add(base, 11);
+    partial = seq_add(hole, 3);
+    first_lost = seq_add(hole, 5);
+    cut = seq_add(hole, WINDOW);
     start_engine(group_size, base, 48);
     scoreboard.deadline_checks = 1'b1;
+    item.salt = current_salt;
+    item.mode = data_mode[1:0];
+    item.corrupt = 1'b0;
 
     // hold back one whole packet and half of another
     skip_slot[slot_index(hole, 1)] = 1'b1;
     withheld_slot[slot_index(hole, 1)] = 1'b1;
     skip_slot[slot_index(partial, 4)] = 1'b1;
     for (int k = 0; k < 8; k++) begin
-      beat_t item;
-      item.salt = current_salt;
-      item.mode = data_mode[1:0];
-      item.corrupt = 1'b0;
       item.desc = make_desc(partial, 4, k);
       sender.push_beat(random_below(PORTS), item);
+    end
+
+    // lose only the first beat of one packet; the rest of its sequence goes ahead of the stream
+    for (int c = 0; c < group_size; c++) begin
+      skip_slot[slot_index(first_lost, c)] = 1'b1;
+      if (c != 3) begin
+        sender.push_packet(c % PORTS, first_lost, c, current_salt, data_mode, 0);
+      end
+    end
+    for (int k = 1; k < BEATS_PER_PACKET; k++) begin
+      item.desc = make_desc(first_lost, 3, k);
+      sender.push_beat(random_below(PORTS), item);
+    end
+
+    // keep one packet of every other sequence in the window back, so that stale beats meet an open slot
+    for (int i = 1; i < WINDOW; i++) begin
+      sequence_number = seq_add(hole, i);
+      if (sequence_number != partial && sequence_number != first_lost) begin
+        contributor = (i + 2) % group_size;
+        held_back[int'(sequence_number)] = contributor;
+        skip_slot[slot_index(sequence_number, contributor)] = 1'b1;
+        withheld_slot[slot_index(sequence_number, contributor)] = 1'b1;
+      end
     end
     generate_sequences(base, WINDOW + 8, group_size, 1'b1);
     while (scoreboard.next_seq != hole && error_count < ERROR_STOP) begin
       @(posedge clk_core);
     end
 
+    // present a beat of the sequence 64 below each open slot, for the same row and contributor
+    $display("[%s] cycle %0d: window held at %0d, stale beats for %0d open slots", test_name, scoreboard.cycle, hole,
+             held_back.size());
+    foreach (held_back[key]) begin
+      item.desc = make_desc(seq_add(key, -WINDOW), held_back[key], key % BEATS_PER_PACKET);
+      sender.push_beat(random_below(PORTS), item);
+    end
+
+    // cut one packet at the window edge: its first six beats come while B is the hole
+    skip_slot[slot_index(cut, 2)] = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      item.desc = make_desc(cut, 2, k);
+      sender.push_beat(k % PORTS, item);
+    end
+
     // run past the window while the hole holds it
-    $display("[%s] cycle %0d: window held at %0d, contributors run past it", test_name, scoreboard.cycle, hole);
     generate_sequences(seq_add(base, WINDOW + 8), 12, group_size, 1'b0);
     wait_sender_empty(4000);
     if (scoreboard.next_seq != hole) begin
       fail("window moved past the missing packet");
     end
 
-    // send the lost packet again; the sequences beyond the window must all be reported after one timeout
+    // send the held packets and then the lost one; every sequence beyond the window is reported after one timeout
     reports_before = scoreboard.reports;
+    foreach (held_back[key]) begin
+      sender.push_packet(random_below(PORTS), key, held_back[key], current_salt, data_mode, random_next() | 1);
+    end
     withheld_slot.delete();
     sender.push_packet(0, hole, 1, current_salt, data_mode, 0);
+
+    // send the rest of the cut packet once the hole has been sent
+    while (scoreboard.next_seq == hole && error_count < ERROR_STOP) begin
+      @(posedge clk_core);
+    end
+    for (int k = 6; k < BEATS_PER_PACKET; k++) begin
+      item.desc = make_desc(cut, 2, k);
+      sender.push_beat(k % PORTS, item);
+    end
     wait_results(seq_add(hole, WINDOW + 12), 8000);
     if (scoreboard.reports - reports_before < 12) begin
       fail($sformatf("only %0d reports after the lost packet came back, expected one per dropped sequence",
                      scoreboard.reports - reports_before));
     end
+
+    // expect the lost first beat reported alone and the cut packet reported
+    reported = 1'b0;
+    foreach (report_log[i]) begin
+      if (32'(report_log[i][35:8]) == first_lost && report_log[i][7:0] != 8'b0000_1000) begin
+        fail($sformatf("sequence %0d, which lost beat 0 of contributor 3, reported with missing %b", first_lost,
+                       report_log[i][7:0]));
+      end
+      if (32'(report_log[i][35:8]) == cut && report_log[i][2]) begin
+        reported = 1'b1;
+      end
+    end
+    if (scoreboard.report_count.exists(int'(first_lost)) == 0) begin
+      fail($sformatf("sequence %0d, which lost beat 0 of contributor 3, never reported", first_lost));
+    end
+    if (!reported) begin
+      fail($sformatf("sequence %0d, cut at the window edge, never reported with contributor 2 missing", cut));
+    end
     skip_slot.delete();
     scoreboard.deadline_checks = 1'b0;
     check_counters();
+  endtask
+
+  // Present one beat on two ports at once, so that the allocator credits the copies in consecutive cycles
+  task automatic duplicate_back_to_back(input int unsigned first, input int count, input int group_size);
+    logic [DESC_BITS-1:0] desc;
+    logic [31:0]          drops_before;
+    logic [31:0]          drops_after;
+    int unsigned          sequence_number;
+    int                   contributor;
+    int                   beat;
+    int                   back_to_back;
+    beat_t                item;
+    item.salt = current_salt;
+    item.mode = data_mode[1:0];
+    item.corrupt = 1'b0;
+    wait_cycles(40);
+    register_read(REG_DROP_BANK, drops_before);
+    back_to_back = 0;
+    for (int i = 0; i < count; i++) begin
+      sequence_number = seq_add(first, i);
+      contributor = i % group_size;
+      beat = (5 * i) % BEATS_PER_PACKET;
+      desc = make_desc(sequence_number, contributor, beat);
+      skip_slot[slot_index(sequence_number, contributor)] = 1'b1;
+      scoreboard.watch_count[desc] = 0;
+      item.desc = desc;
+      sender.push_beat(i % PORTS, item);
+      sender.push_beat((i + 1) % PORTS, item);
+      wait_sender_empty(200);
+      wait_cycles(2);
+      if (scoreboard.watch_count[desc] != 2) begin
+        fail($sformatf("copies of %h presented %0d times with credits, expected 2", desc, scoreboard.watch_count[desc]));
+      end else if (scoreboard.watch_last[desc] - scoreboard.watch_first[desc] == 1) begin
+        back_to_back++;
+      end
+    end
+
+    // expect one drop per pair and the rest of each packet accepted
+    wait_cycles(40);
+    register_read(REG_DROP_BANK, drops_after);
+    $display("[%s] cycle %0d: %0d of %0d copies in the cycle after the first, DROP_BANK rose by %0d", test_name,
+             scoreboard.cycle, back_to_back, count, drops_after - drops_before);
+    if (drops_after - drops_before != 32'(count)) begin
+      fail($sformatf("DROP_BANK rose by %0d for %0d duplicated beats", drops_after - drops_before, count));
+    end
+    if (back_to_back == 0) begin
+      fail("no copy of a beat reached its bank in the cycle after the first");
+    end
+    for (int i = 0; i < count; i++) begin
+      for (int k = 0; k < BEATS_PER_PACKET; k++) begin
+        if (k != (5 * i) % BEATS_PER_PACKET) begin
+          item.desc = make_desc(seq_add(first, i), i % group_size, k);
+          sender.push_beat(k % PORTS, item);
+        end
+      end
+    end
   endtask
 
   // Window edges, the sequence wrap, duplicates and beats without a matching credit
@@ -746,6 +912,7 @@ module rob_engine_tb;
     item.desc = make_desc(seq_add(base, 2), 1, 5);
     sender.push_beat(1, item);
     wait_sender_empty(400);
+    duplicate_back_to_back(seq_add(base, 3), 6, group_size);
     generate_sequences(base, 10, group_size, 1'b1);
     wait_results(stuck, 3000);
     skip_slot.delete();
@@ -848,14 +1015,52 @@ module rob_engine_tb;
     check_counters();
   endtask
 
-  // Special values through the ordered sum
+  // Special values through the ordered sum, after two results that wait for egress credits
   task automatic run_fp();
     int unsigned base;
+    int          count;
+    longint      started;
+    longint      latency;
     base = 32'h0000_1005;
+    count = 59;
     data_mode = MODE_SPECIAL;
     start_engine(5, base, 1024);
-    generate_sequences(base, 40, 5, 1'b1);
-    wait_results(seq_add(base, 40), 6000);
+
+    // complete B and B+8 while the replication stage grants no credit; the first fills the result FIFO
+    started = scoreboard.cycle;
+    for (int c = 0; c < 5; c++) begin
+      sender.push_packet(c % PORTS, base, c, current_salt, data_mode, random_next() | 1);
+      sender.push_packet((c + 1) % PORTS, seq_add(base, 8), c, current_salt, data_mode, random_next() | 1);
+      skip_slot[slot_index(base, c)] = 1'b1;
+      skip_slot[slot_index(seq_add(base, 8), c)] = 1'b1;
+    end
+    wait_sender_empty(400);
+    while (scoreboard.cycle < started + 500) begin
+      @(posedge clk_core);
+    end
+    if (scoreboard.egress_beats != 0 || scoreboard.engine_credits != 0) begin
+      fail($sformatf("%0d egress beats and %0d credits while credits were withheld", scoreboard.egress_beats,
+                     scoreboard.engine_credits));
+    end
+
+    // grant one credit; its beat must leave within the engine's twelve cycles of the loop
+    replication.single_grants = 1;
+    while (scoreboard.egress_beats == 0 && scoreboard.cycle < started + 600) begin
+      @(posedge clk_core);
+    end
+    latency = scoreboard.seq_egress_cycle(base) - 1 - replication.last_grant_cycle;
+    $display("FIGURE egress_credit_cycles %0d", latency);
+    if (scoreboard.egress_beats != 1 || latency > 12) begin
+      fail($sformatf("%0d egress beats, the first %0d cycles after its credit, expected one within 12",
+                     scoreboard.egress_beats, latency));
+    end
+    replication.hold = 1'b0;
+    wait_results(seq_add(base, 1), 400);
+
+    // send the rest, with sums that cancel down to their lowest bits among them
+    generate_sequences(base, count, 5, 1'b1);
+    wait_results(seq_add(base, count), 8000);
+    skip_slot.delete();
     check_counters();
   endtask
 
@@ -906,7 +1111,40 @@ module rob_engine_tb;
     end
     expect_register(REG_TIMEOUT, 12, "TIMEOUT");
     expect_register(REG_BASE_SEQ, base, "BASE_SEQ");
+    tail_loss(seq_add(base, 40), 8, 4);
     check_counters();
+  endtask
+
+  // Lose every beat of the last three sequences of a stream: no beat reaches them, so nothing is reported,
+  // and the contributors send them again on their own timeout
+  task automatic tail_loss(input int unsigned first, input int count, input int group_size);
+    int unsigned tail;
+    longint      reports_before;
+    tail = seq_add(first, count - 3);
+    for (int i = 0; i < 3; i++) begin
+      for (int c = 0; c < group_size; c++) begin
+        skip_slot[slot_index(seq_add(tail, i), c)] = 1'b1;
+        withheld_slot[slot_index(seq_add(tail, i), c)] = 1'b1;
+      end
+    end
+    generate_sequences(first, count, group_size, 1'b1);
+    wait_results(tail, 4000);
+    reports_before = scoreboard.reports;
+    wait_cycles(2 * (TICK_CYCLES * (scoreboard.timeout + 1) + 64));
+    if (scoreboard.reports != reports_before || rtx_valid === 1'b1) begin
+      fail($sformatf("%0d retransmit requests after a stream whose last three sequences were lost",
+                     scoreboard.reports - reports_before));
+    end
+    $display("[%s] cycle %0d: no request for the lost tail at %0d, contributors send it again", test_name,
+             scoreboard.cycle, tail);
+    skip_slot.delete();
+    withheld_slot.delete();
+    for (int i = 0; i < 3; i++) begin
+      for (int c = 0; c < group_size; c++) begin
+        sender.push_packet(c, seq_add(tail, i), c, current_salt, data_mode, 0);
+      end
+    end
+    wait_results(seq_add(first, count), 4000);
   endtask
 
   // AXI reset alone in mid-traffic; the registers return the configuration in use
@@ -944,10 +1182,10 @@ module rob_engine_tb;
     if (response !== RESP_OKAY || data !== 32'd4) begin
       fail($sformatf("GROUP_SIZE reads %h (%b) after the AXI reset, expected 4", data, response));
     end
+    expect_register(REG_STATUS, 32'h7, "STATUS");
     expect_register(REG_CONTROL, 32'h1, "CONTROL");
     expect_register(REG_BASE_SEQ, base, "BASE_SEQ");
     expect_register(REG_TIMEOUT, 1000, "TIMEOUT");
-    expect_register(REG_STATUS, 32'h7, "STATUS");
 
     // apply one field afterwards
     register_write(REG_TIMEOUT, 1500);
@@ -1052,6 +1290,74 @@ module rob_engine_tb;
     check_counters();
   endtask
 
+  // Read with s_axil_rready held low for some cycles after s_axil_rvalid
+  task automatic slow_read(input logic [11:0] address, input logic [31:0] expected, input int hold,
+                           input logic [1:0] expected_response = RESP_OKAY);
+    int waited;
+    @(posedge clk_axil);
+    s_axil_arvalid <= 1'b1;
+    s_axil_araddr <= address;
+    s_axil_rready <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk_axil);
+      waited++;
+    end while (s_axil_arready !== 1'b1 && waited < AXI_WAIT_LIMIT);
+    s_axil_arvalid <= 1'b0;
+    while (s_axil_rvalid !== 1'b1 && waited < AXI_WAIT_LIMIT) begin
+      @(posedge clk_axil);
+      waited++;
+    end
+    repeat (hold) @(posedge clk_axil);
+    s_axil_rready <= 1'b1;
+    @(posedge clk_axil);
+    s_axil_rready <= 1'b0;
+    if (waited >= AXI_WAIT_LIMIT || s_axil_rdata !== expected || s_axil_rresp !== expected_response) begin
+      fail($sformatf("read of %h held for %0d cycles returned %h (%b), expected %h (%b)", address, hold, s_axil_rdata,
+                     s_axil_rresp, expected, expected_response));
+    end
+  endtask
+
+  // Write with s_axil_bready held low for some cycles after s_axil_bvalid
+  task automatic slow_write(input logic [11:0] address, input logic [31:0] data, input int hold);
+    int waited;
+    bit address_done;
+    bit data_done;
+    @(posedge clk_axil);
+    s_axil_awvalid <= 1'b1;
+    s_axil_awaddr <= address;
+    s_axil_wvalid <= 1'b1;
+    s_axil_wdata <= data;
+    s_axil_wstrb <= 4'hF;
+    s_axil_bready <= 1'b0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    while (!(address_done && data_done) && waited < AXI_WAIT_LIMIT) begin
+      @(posedge clk_axil);
+      waited++;
+      if (s_axil_awready === 1'b1) begin
+        address_done = 1'b1;
+        s_axil_awvalid <= 1'b0;
+      end
+      if (s_axil_wready === 1'b1) begin
+        data_done = 1'b1;
+        s_axil_wvalid <= 1'b0;
+      end
+    end
+    while (s_axil_bvalid !== 1'b1 && waited < AXI_WAIT_LIMIT) begin
+      @(posedge clk_axil);
+      waited++;
+    end
+    repeat (hold) @(posedge clk_axil);
+    s_axil_bready <= 1'b1;
+    @(posedge clk_axil);
+    s_axil_bready <= 1'b0;
+    if (waited >= AXI_WAIT_LIMIT || s_axil_bresp !== RESP_OKAY) begin
+      fail($sformatf("write of %h held for %0d cycles answered %b", address, hold, s_axil_bresp));
+    end
+  endtask
+
   // Register map, strobes, same-cycle access, idle engine and an apply in mid-traffic
   task automatic run_config();
     int unsigned base;
@@ -1077,9 +1383,28 @@ module rob_engine_tb;
     expect_register(REG_HOLE_REPORTS, 32'h0, "HOLE_REPORTS");
     expect_register(REG_RESULTS, 32'h0, "RESULTS");
     register_read(REG_STATUS, data);
-    if (data !== {29'd0, egr_link_up, 2'b00}) begin
-      fail($sformatf("STATUS reads %h before enable with egr_link_up %b", data, egr_link_up));
+    if (data !== 32'h4 || egr_link_up !== 1'b1) begin
+      fail($sformatf("STATUS reads %h before enable with egr_link_up %b, expected 4 and 1", data, egr_link_up));
     end
+
+    // hold each response for a while before taking it
+    slow_read(REG_ID, 32'h524F_4201, 5);
+    slow_write(REG_BASE_SEQ, 32'h0123_4567, 4);
+    slow_read(REG_BASE_SEQ, 32'h0123_4567, 1);
+    slow_read(12'h040, 32'h0, 3, RESP_SLVERR);
+
+    // present beats while ing_link_up is 0; they are neither counted nor seen
+    sender.follow_link = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      sender.push_packet(p, base, p, current_salt, data_mode, 0);
+      sender.inject_uncredited(p);
+    end
+    wait_cycles(20);
+    if (sender.uncredited_sent != PORTS) begin
+      fail($sformatf("bench presented %0d beats while the link was down, expected %0d", sender.uncredited_sent, PORTS));
+    end
+    sender.flush();
+    sender.follow_link = 1'b1;
 
     // access addresses outside the map
     register_read(12'h030, data, RESP_SLVERR);
@@ -1259,15 +1584,19 @@ module rob_engine_tb;
     check_counters();
   endtask
 
-  // Long stretches of rtx_ready low: every hole is still reported once there is room
+  // Long stretches of rtx_ready low: every hole is still reported once there is room. With free_first, the
+  // first hole expires again while the report queue is full, and is then completed and sent; the sequence
+  // that enters its row must not be reported before a beat reaches it.
   task automatic rtx_stretch(input int unsigned first, input int count, input int holes, input int group_size,
-                             input int release_mode);
+                             input int release_mode, input bit free_first);
     int unsigned sequence_number;
+    int unsigned freed;
     longint      latest;
     longint      released;
     longint      due;
     int          earlier_reports [int];
     rtx_ready_mode = READY_NEVER;
+    freed = seq_add(first, 4);
     for (int i = 0; i < holes; i++) begin
       sequence_number = seq_add(first, 4 + i);
       skip_slot[slot_index(sequence_number, sequence_number % group_size)] = 1'b1;
@@ -1298,6 +1627,22 @@ module rob_engine_tb;
       end
     end
 
+    // Let every hole expire once more, so that the first waits in its bank behind a full queue, then
+    // complete and send it. Release one timeout after the first deadline, as without it, so that no
+    // new expiry comes within the window that the release is judged by.
+    if (free_first) begin
+      latest = scoreboard.cycle + 64'(TICK_CYCLES * scoreboard.timeout);
+      wait_cycles(TICK_CYCLES * scoreboard.timeout - 200);
+      sender.push_packet(0, freed, freed % group_size, current_salt, data_mode, 0);
+      while (scoreboard.next_seq == freed && error_count < ERROR_STOP) begin
+        @(posedge clk_core);
+      end
+      while (scoreboard.cycle < latest) begin
+        @(posedge clk_core);
+      end
+      $display("[%s] cycle %0d: sequence %0d sent while its report waited", test_name, scoreboard.cycle, freed);
+    end
+
     // release and expect every hole within a few cycles each
     rtx_ready_mode = release_mode;
     released = scoreboard.cycle;
@@ -1305,22 +1650,268 @@ module rob_engine_tb;
     wait_cycles((release_mode == READY_ALWAYS ? 8 : 32) * holes + 64);
     for (int i = 0; i < holes; i++) begin
       sequence_number = seq_add(first, 4 + i);
-      if (!scoreboard.report_count.exists(int'(sequence_number))
-          || scoreboard.report_count[int'(sequence_number)] == earlier_reports[int'(sequence_number)]) begin
+      if ((!free_first || sequence_number != freed) && (!scoreboard.report_count.exists(int'(sequence_number))
+          || scoreboard.report_count[int'(sequence_number)] == earlier_reports[int'(sequence_number)])) begin
         fail($sformatf("hole in sequence %0d not reported after rtx_ready rose", sequence_number));
       end
     end
     rtx_ready_mode = READY_ALWAYS;
     wait_results(seq_add(first, count), 6000);
     skip_slot.delete();
+    if (free_first && scoreboard.report_count.exists(int'(seq_add(freed, WINDOW)))) begin
+      fail($sformatf("sequence %0d reported after the row of %0d was freed under a waiting report",
+                     seq_add(freed, WINDOW), freed));
+    end
+  endtask
+
+  // Idle engine with TIMEOUT 1: nothing is reported until a beat arrives, and then only the sequences up to it,
+  // naming every contributor that has not sent them
+  task automatic report_before_seen(input int unsigned base, input int group_size);
+    logic [7:0] everyone;
+    longint     sent;
+    beat_t      item;
+    everyone = 8'((1 << group_size) - 1);
+    wait_cycles(1000);
+    if (scoreboard.reports != 0) begin
+      fail($sformatf("%0d retransmit requests before any beat was presented", scoreboard.reports));
+    end
+
+    // contributors ignore requests for packets that they have not sent
+    for (int i = 0; i < 8; i++) begin
+      for (int c = 0; c < group_size; c++) begin
+        withheld_slot[slot_index(seq_add(base, i), c)] = 1'b1;
+      end
+    end
+    item.salt = current_salt;
+    item.mode = data_mode[1:0];
+    item.corrupt = 1'b0;
+    item.desc = make_desc(seq_add(base, 5), 0, 0);
+    sender.push_beat(0, item);
+    wait_sender_empty(100);
+    wait_cycles(TICK_CYCLES * 2 + 64 + 16);
+    for (int i = 0; i < 6; i++) begin
+      if (!scoreboard.report_count.exists(int'(seq_add(base, i)))) begin
+        fail($sformatf("sequence %0d not reported after a beat reached %0d", seq_add(base, i), seq_add(base, 5)));
+      end
+    end
+
+    // contributor 0 sends all of B+1, contributor 1 nothing
+    sender.push_packet(1, seq_add(base, 1), 0, current_salt, data_mode, 0);
+    wait_sender_empty(100);
+    sent = scoreboard.cycle;
+    wait_cycles(4 * TICK_CYCLES + 64);
+    foreach (report_log[i]) begin
+      if (32'(report_log[i][35:8]) == base && report_log[i][7:0] != everyone) begin
+        fail($sformatf("report of %0d, which no contributor sent, names %b", base, report_log[i][7:0]));
+      end
+      if (32'(report_log[i][35:8]) == seq_add(base, 1) && report_cycle[i] > sent + 2 * TICK_CYCLES + 32
+          && report_log[i][7:0] != (everyone & 8'hFE)) begin
+        fail($sformatf("report of %0d, which only contributor 0 sent, names %b", seq_add(base, 1), report_log[i][7:0]));
+      end
+    end
+    $display("[%s] cycle %0d: %0d reports for sequences %0d to %0d before their packets were sent", test_name,
+             scoreboard.cycle, scoreboard.reports, base, seq_add(base, 5));
+    withheld_slot.delete();
+  endtask
+
+  // Send all of a sequence but the last beat of its last contributor; contributors ignore its reports
+  task automatic last_beat_prepare(input int unsigned sequence_number, input int group_size);
+    beat_t item;
+    item.salt = current_salt;
+    item.mode = data_mode[1:0];
+    item.corrupt = 1'b0;
+    for (int c = 0; c < group_size; c++) begin
+      withheld_slot[slot_index(sequence_number, c)] = 1'b1;
+    end
+    for (int c = 0; c < group_size - 1; c++) begin
+      sender.push_packet(c % PORTS, sequence_number, c, current_salt, data_mode, 0);
+    end
+    for (int k = 0; k < BEATS_PER_PACKET - 1; k++) begin
+      item.desc = make_desc(sequence_number, group_size - 1, k);
+      sender.push_beat(k % PORTS, item);
+    end
+  endtask
+
+  // Push the last beat a given number of cycles from the expiry that follows a report naming only its
+  // contributor, and prepare the next sequence meanwhile. Returns the offset at which the beat was
+  // presented, and whether the sequence was reported again.
+  task automatic last_beat_try(input int unsigned sequence_number, input int group_size, input int push,
+                               output int offset, output bit again);
+    logic [DESC_BITS-1:0] desc;
+    longint               reference;
+    longint               limit;
+    int                   key;
+    int                   reports_before;
+    beat_t                item;
+    item.salt = current_salt;
+    item.mode = data_mode[1:0];
+    item.corrupt = 1'b0;
+    key = int'(sequence_number);
+    offset = 0;
+    again = 1'b0;
+
+    // wait for a report that names only the last contributor, early enough to push at the offset
+    limit = scoreboard.cycle + 64'(BEATS_PER_PACKET * group_size + 3 * TICK_CYCLES * (scoreboard.timeout + 1) + 200);
+    while (!(scoreboard.last_missing.exists(key) && scoreboard.last_missing[key] == 8'(1 << (group_size - 1))
+             && scoreboard.last_report[key] + 64'(TICK_CYCLES * scoreboard.timeout + push) > scoreboard.cycle)
+           && scoreboard.cycle < limit) begin
+      @(posedge clk_core);
+    end
+    if (scoreboard.cycle >= limit) begin
+      fail($sformatf("sequence %0d without its last beat never reported with that contributor alone", sequence_number));
+      return;
+    end
+    reference = scoreboard.last_report[key];
+    reports_before = scoreboard.report_count[key];
+
+    // push the last beat and note when it is presented
+    desc = make_desc(sequence_number, group_size - 1, BEATS_PER_PACKET - 1);
+    scoreboard.watch_count[desc] = 0;
+    while (scoreboard.cycle < reference + 64'(TICK_CYCLES * scoreboard.timeout + push)) begin
+      @(posedge clk_core);
+    end
+    item.desc = desc;
+    sender.push_beat(3, item);
+    last_beat_prepare(seq_add(sequence_number, 1), group_size);
+    limit = scoreboard.cycle + 100;
+    while (scoreboard.watch_count[desc] == 0 && scoreboard.cycle < limit) begin
+      @(posedge clk_core);
+    end
+    if (scoreboard.watch_count[desc] == 0) begin
+      fail($sformatf("last beat of sequence %0d not presented within 100 cycles", sequence_number));
+      return;
+    end
+    offset = int'(scoreboard.watch_first[desc] - reference) - TICK_CYCLES * scoreboard.timeout;
+
+    // a further report may only follow an expiry before the beat counted
+    wait_results(seq_add(sequence_number, 1), 400);
+    while (scoreboard.cycle < reference + 64'(TICK_CYCLES * scoreboard.timeout + 24)) begin
+      @(posedge clk_core);
+    end
+    again = (scoreboard.report_count[key] > reports_before);
+    for (int c = 0; c < group_size; c++) begin
+      withheld_slot.delete(slot_index(sequence_number, c));
+    end
+    $display("[%s] cycle %0d: last beat of %0d pushed at %0d, presented at %0d, reported again %0d", test_name,
+             scoreboard.cycle, sequence_number, push, offset, again);
+  endtask
+
+  // Move the last beat of a sequence across the expiry that follows its report, one sequence a try, then
+  // through every cycle from four before to four after the offsets where the outcome changes. The report
+  // path and the credits add a few cycles of their own, so the offsets reached are printed.
+  task automatic last_beat_sweep(input int unsigned first, input int group_size);
+    int          coarse [3] = '{-36, -22, -8};
+    int          outcome [int];
+    bit          aimed [int];
+    int          offset;
+    int          lowest_again;
+    int          highest_quiet;
+    int          low;
+    int          high;
+    int          tries;
+    bit          again;
+    bit          found;
+    string       reached;
+    string       missed;
+    int unsigned sequence_number;
+    sequence_number = first;
+    tries = 0;
+    last_beat_prepare(sequence_number, group_size);
+    foreach (coarse[i]) begin
+      last_beat_try(sequence_number, group_size, coarse[i], offset, again);
+      outcome[offset] = again;
+      sequence_number = seq_add(sequence_number, 1);
+      tries++;
+    end
+
+    // fill in the cycles around the change, aiming at each once
+    forever begin
+      lowest_again = 1 << 20;
+      highest_quiet = -(1 << 20);
+      foreach (outcome[d]) begin
+        if (outcome[d] && d < lowest_again) begin
+          lowest_again = d;
+        end
+        if (!outcome[d] && d > highest_quiet) begin
+          highest_quiet = d;
+        end
+      end
+      if (lowest_again == (1 << 20) || highest_quiet == -(1 << 20)) begin
+        fail("the last beat of a sequence never landed on both sides of its expiry");
+        break;
+      end
+      low = ((lowest_again < highest_quiet) ? lowest_again : highest_quiet) - 4;
+      high = ((lowest_again > highest_quiet) ? lowest_again : highest_quiet) + 4;
+      found = 1'b0;
+      for (int step = 0; step <= high - low && !found; step++) begin
+        for (int side = 0; side < 2 && !found; side++) begin
+          offset = (low + high) / 2 + (side ? -step : step);
+          if (offset >= low && offset <= high && !outcome.exists(offset) && !aimed.exists(offset)) begin
+            found = 1'b1;
+          end
+        end
+      end
+      if (!found || tries >= 14 || error_count >= ERROR_STOP) begin
+        break;
+      end
+      aimed[offset] = 1'b1;
+      last_beat_try(sequence_number, group_size, offset - 10, offset, again);
+      outcome[offset] = again;
+      sequence_number = seq_add(sequence_number, 1);
+      tries++;
+    end
+
+    // finish the sequence prepared last
+    begin
+      beat_t item;
+      item.salt = current_salt;
+      item.mode = data_mode[1:0];
+      item.corrupt = 1'b0;
+      item.desc = make_desc(sequence_number, group_size - 1, BEATS_PER_PACKET - 1);
+      sender.push_beat(3, item);
+      wait_results(seq_add(sequence_number, 1), 1000);
+      for (int c = 0; c < group_size; c++) begin
+        withheld_slot.delete(slot_index(sequence_number, c));
+      end
+    end
+
+    reached = "";
+    missed = "";
+    for (int d = low; d <= high; d++) begin
+      if (outcome.exists(d)) begin
+        reached = {reached, $sformatf(" %0d:%0d", d, outcome[d])};
+      end else begin
+        missed = {missed, $sformatf(" %0d", d)};
+      end
+    end
+    $display("[%s] cycle %0d: last beat over %0d sequences, offset:reported again%s; not reached%s", test_name,
+             scoreboard.cycle, tries, reached, missed);
   endtask
 
   task automatic run_rtx_backpressure();
     int unsigned base;
+    int          group_size;
     base = 32'h0444_4440;
-    start_engine(7, base, 40);
-    rtx_stretch(base, 32, 20, 7, READY_ALWAYS);
-    rtx_stretch(seq_add(base, 32), 16, 10, 7, READY_SOMETIMES);
+    group_size = 7;
+    start_engine(group_size, base, 1);
+    report_before_seen(base, group_size);
+
+    // fill the first block and take a longer timeout
+    register_write(REG_TIMEOUT, 40);
+    register_write(REG_CONTROL, 32'h3);
+    scoreboard.timeout = 40;
+    wait_cycles(64);
+    generate_sequences(base, 8, group_size, 1'b1);
+    wait_results(seq_add(base, 8), 3000);
+    rtx_stretch(seq_add(base, 8), 32, 20, group_size, READY_ALWAYS, 1'b1);
+    rtx_stretch(seq_add(base, 40), 16, 10, group_size, READY_SOMETIMES, 1'b0);
+
+    // sweep the last beat of a sequence across its expiry
+    register_write(REG_TIMEOUT, 3);
+    register_write(REG_CONTROL, 32'h3);
+    scoreboard.timeout = 3;
+    wait_cycles(64);
+    last_beat_sweep(seq_add(base, 56), group_size);
     check_counters();
   endtask
 
@@ -1357,11 +1948,15 @@ module rob_engine_tb;
     s_axil_arprot = '0;
     s_axil_rready = 1'b0;
 
-    // release both resets between edges
+    // withhold egress credits from the start where a test fills the result FIFO
     repeat (12) @(negedge clk_core);
+    replication.hold = (test_name == "fp");
+
+    // release both resets between edges
     rst_core_n = 1'b1;
     rst_axil_n = 1'b1;
     repeat (4) @(posedge clk_core);
+    sender.armed = 1'b1;
     $display("[%s] cycle %0d: out of reset, clock period %0.3f ns", test_name, scoreboard.cycle, period_ns);
 
     case (test_name)

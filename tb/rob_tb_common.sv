@@ -111,6 +111,28 @@ package rob_tb_common;
     return 16'h0000;
   endfunction
 
+  // Sums that cancel all but their lowest bits, so that the adder normalizes by m + 1 places. Rows 0 to 22
+  // add 1 + 2^-m to -1 and rows 23 to 31 add 2^-m - 1 to +1, with the sign turning with m.
+  function automatic logic [15:0] cancel_value(input int index, input int contributor);
+    int          steps [9] = '{3, 4, 7, 8, 11, 12, 15, 16, 19};
+    int          m;
+    logic [15:0] one;
+    logic [15:0] lowest;
+    logic [15:0] row [5];
+    m = (index < 23) ? index + 1 : steps[index - 23];
+    one = {m[0], 15'h3F80};
+    lowest = {m[0], 8'(127 - m), 7'd0};
+    if (index < 23) begin
+      row = '{one, lowest, one ^ 16'h8000, 16'h0000, 16'h0000};
+    end else begin
+      row = '{lowest, one ^ 16'h8000, one, 16'h0000, 16'h0000};
+    end
+    if (contributor < 5) begin
+      return row[contributor];
+    end
+    return 16'h0000;
+  endfunction
+
   // Special values drawn at random in the special mode
   function automatic logic [15:0] pool_value(input int unsigned index);
     case (index % 25)
@@ -152,6 +174,11 @@ package rob_tb_common;
 
     // draw the special mode from directed cases, the pool and raw bits
     if (mode == MODE_SPECIAL) begin
+
+      // give every element of every bank each cancelling sum within two sequences of the bank
+      if (((sequence_number >> 3) & 14) == 6) begin
+        return cancel_value(int'((((sequence_number >> 3) & 1) * 16 + beat + element) % 32), int'(contributor));
+      end
       position = (sequence_number * 7 + beat * 16 + element) % 64;
       if (position < DIRECTED_CASES) begin
         return directed_value(position, contributor);

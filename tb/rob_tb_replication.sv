@@ -18,9 +18,15 @@ module rob_tb_replication
   longint entry_release [ENTRIES];
   longint cycle;
 
-  // Free an entry four cycles after its beat arrives. The engine's own pull latency makes up the rest
-  // of the credit loop, which must stay within the sixteen entries for one beat per cycle.
+  // Return the credit of a beat in cycle t on egr_credit in cycle t + return_delay. Four is the
+  // longest that the interface allows, and with the engine's own twelve cycles it takes all sixteen
+  // entries to send one beat per cycle.
   int     return_delay;
+
+  // withhold credits from free entries, and grant single ones on request while withheld
+  bit     hold;
+  int     single_grants;
+  longint last_grant_cycle;
 
   // credits pulsed while the link is down, which the engine must ignore
   int     stray_credits;
@@ -32,6 +38,9 @@ module rob_tb_replication
     return_delay = 4;
     stray_credits = 0;
     credits_granted = 0;
+    hold = 1'b0;
+    single_grants = 0;
+    last_grant_cycle = 0;
     for (int e = 0; e < ENTRIES; e++) begin
       entry_state[e] = ENTRY_FREE;
       entry_release[e] = 0;
@@ -59,7 +68,7 @@ module rob_tb_replication
       for (int e = 0; e < ENTRIES; e++) begin
         if (!placed && entry_state[e] == ENTRY_CREDITED) begin
           entry_state[e] = ENTRY_OCCUPIED;
-          entry_release[e] = cycle + longint'(return_delay);
+          entry_release[e] = cycle - 1 + longint'(return_delay);
           placed = 1'b1;
         end
       end
@@ -83,13 +92,17 @@ module rob_tb_replication
 
     // grant one credit per free entry, one each cycle
     granted = 1'b0;
-    if (link) begin
+    if (link && (!hold || single_grants > 0)) begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (!granted && entry_state[e] == ENTRY_FREE) begin
           entry_state[e] = ENTRY_CREDITED;
           granted = 1'b1;
           credits_granted++;
+          last_grant_cycle = cycle;
         end
+      end
+      if (granted && hold) begin
+        single_grants--;
       end
     end else if (stray_credits > 0) begin
       stray_credits--;

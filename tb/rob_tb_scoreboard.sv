@@ -24,11 +24,19 @@ module rob_tb_scoreboard
   input logic [RTX_BITS-1:0]            rtx_data,
   input logic                           rtx_ready,
 
+  input logic                           s_axil_awvalid,
   input logic                           s_axil_awready,
+  input logic                           s_axil_wvalid,
   input logic                           s_axil_wready,
   input logic                           s_axil_bvalid,
+  input logic                           s_axil_bready,
+  input logic [1:0]                     s_axil_bresp,
+  input logic                           s_axil_arvalid,
   input logic                           s_axil_arready,
-  input logic                           s_axil_rvalid
+  input logic                           s_axil_rvalid,
+  input logic                           s_axil_rready,
+  input logic [31:0]                    s_axil_rdata,
+  input logic [1:0]                     s_axil_rresp
 );
 
   localparam longint NEVER = -1;
@@ -81,6 +89,11 @@ module rob_tb_scoreboard
   int unsigned lower_cover;
   int unsigned upper_cover;
 
+  // presentations of watched descriptors with their credits
+  int          watch_count [logic [DESC_BITS-1:0]];
+  longint      watch_first [logic [DESC_BITS-1:0]];
+  longint      watch_last [logic [DESC_BITS-1:0]];
+
   // egress model
   int unsigned next_seq;
   int          next_beat;
@@ -89,10 +102,20 @@ module rob_tb_scoreboard
   longint      egress_beats;
   longint      egress_start [int];
 
+  // AXI4-Lite handshakes in flight
+  int          reads_open;
+  int          write_addresses_open;
+  int          write_data_open;
+  bit          read_waiting;
+  bit          write_waiting;
+  logic [33:0] read_held;
+  logic [1:0]  write_held;
+
   // retransmit model
   longint      reports;
   int          report_count [int];
   longint      last_report [int];
+  logic [7:0]  last_missing [int];
   longint      deadline_base [int];
   bit          rtx_waiting;
   logic [RTX_BITS-1:0] rtx_held;
@@ -118,8 +141,55 @@ module rob_tb_scoreboard
     axil_armed = 1'b0;
     core_reset_end_cycle = 0;
     cycle = 0;
+    axil_idle();
     reset_state();
   end
+
+  function automatic void axil_idle();
+    reads_open = 0;
+    write_addresses_open = 0;
+    write_data_open = 0;
+    read_waiting = 1'b0;
+    write_waiting = 1'b0;
+  endfunction
+
+  // Responses answer an accepted request and hold until taken
+  function automatic void check_axil_protocol();
+    if (s_axil_rvalid === 1'b1 && reads_open == 0) begin
+      fail("s_axil_rvalid without an accepted read");
+    end
+    if (read_waiting && (s_axil_rvalid !== 1'b1 || {s_axil_rdata, s_axil_rresp} !== read_held)) begin
+      fail($sformatf("read response %h changed or withdrawn before s_axil_rready", read_held));
+    end
+    if (s_axil_bvalid === 1'b1 && (write_addresses_open == 0 || write_data_open == 0)) begin
+      fail("s_axil_bvalid without an accepted write");
+    end
+    if (write_waiting && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== write_held)) begin
+      fail($sformatf("write response %b changed or withdrawn before s_axil_bready", write_held));
+    end
+    read_waiting = (s_axil_rvalid === 1'b1) && (s_axil_rready !== 1'b1);
+    read_held = {s_axil_rdata, s_axil_rresp};
+    write_waiting = (s_axil_bvalid === 1'b1) && (s_axil_bready !== 1'b1);
+    write_held = s_axil_bresp;
+
+    // count the handshakes of this edge
+    if (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1 && reads_open > 0) begin
+      reads_open--;
+    end
+    if (s_axil_bvalid === 1'b1 && s_axil_bready === 1'b1 && write_addresses_open > 0 && write_data_open > 0) begin
+      write_addresses_open--;
+      write_data_open--;
+    end
+    if (s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1) begin
+      reads_open++;
+    end
+    if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1) begin
+      write_addresses_open++;
+    end
+    if (s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1) begin
+      write_data_open++;
+    end
+  endfunction
 
   function automatic void fail(input string message);
     bench_error("scoreboard", $sformatf("cycle %0d: %s", cycle, message));
@@ -151,6 +221,7 @@ module rob_tb_scoreboard
     reports = 0;
     report_count.delete();
     last_report.delete();
+    last_missing.delete();
     deadline_base.delete();
     rtx_waiting = 1'b0;
     rtx_held = '0;
@@ -411,6 +482,7 @@ module rob_tb_scoreboard
     end
     report_count[key]++;
     last_report[key] = cycle;
+    last_missing[key] = missing;
 
     // check each contributor's bit against what was presented
     for (int c = 0; c < 8; c++) begin
@@ -547,6 +619,13 @@ module rob_tb_scoreboard
                                                                  desc_contributor(desc), desc_beat(desc))) begin
               fail($sformatf("bench sent data of another epoch for %h", desc));
             end
+            if (watch_count.exists(desc)) begin
+              watch_count[desc]++;
+              if (watch_count[desc] == 1) begin
+                watch_first[desc] = cycle;
+              end
+              watch_last[desc] = cycle;
+            end
             take_beat(desc);
           end else if (window_open && ing_link_up === 1'b1) begin
             drop_ingress_expected++;
@@ -619,6 +698,17 @@ module rob_tb_scoreboard
     end else if (core_in_reset) begin
       core_in_reset = 1'b0;
       core_reset_end_cycle = cycle;
+    end
+  end
+
+  // Judge AXI handshakes half a core cycle before each rising edge of clk_axil, where both sides have settled
+  always @(negedge clk_core) begin
+    if (clk_axil === 1'b0) begin
+      if (axil_armed && !axil_in_reset) begin
+        check_axil_protocol();
+      end else begin
+        axil_idle();
+      end
     end
   end
 

@@ -27,6 +27,9 @@ module rob_tb_sender
   // Discard credits while the link is down; cleared to present beats into a reset
   bit    follow_link;
 
+  // judge credits only once a reset has acted on them
+  bit    armed;
+
   // statistics
   bit     measuring;
   longint measured_cycles;
@@ -35,6 +38,16 @@ module rob_tb_sender
   longint unused_credits;
   longint uncredited_sent;
   longint wrong_bank_sent;
+  longint cycle;
+
+  // fairness probe: credit waits while every request count is saturated
+  bit     probe_on;
+  bit     probe_saturated;
+  longint probe_cycles;
+  longint probe_wait_max;
+  longint probe_wait [PORTS][BANKS];
+  int     probe_starved;
+  bit     probe_credited [PORTS][BANKS];
 
   initial begin
     ing_valid = '0;
@@ -42,6 +55,7 @@ module rob_tb_sender
     ing_desc = '0;
     ing_req = '0;
     follow_link = 1'b1;
+    armed = 1'b0;
     measuring = 1'b0;
     measured_cycles = 0;
     measured_beats = 0;
@@ -49,6 +63,11 @@ module rob_tb_sender
     unused_credits = 0;
     uncredited_sent = 0;
     wrong_bank_sent = 0;
+    cycle = 0;
+    probe_on = 1'b0;
+    probe_saturated = 1'b0;
+    probe_cycles = 0;
+    probe_wait_max = 0;
     for (int p = 0; p < PORTS; p++) begin
       captured_valid[p] = 1'b0;
       captured_injected[p] = 1'b0;
@@ -139,6 +158,66 @@ module rob_tb_sender
     measuring = 1'b0;
   endfunction
 
+  function automatic void start_probe();
+    probe_on = 1'b1;
+    probe_saturated = 1'b0;
+    probe_cycles = 0;
+    probe_wait_max = 0;
+    probe_starved = 0;
+  endfunction
+
+  function automatic void stop_probe();
+    probe_on = 1'b0;
+  endfunction
+
+  // Follow the longest wait for a credit while every port reports 7 beats for every bank
+  function automatic void follow_probe();
+    bit saturated;
+    bit credited;
+    saturated = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (ing_req[(p*BANKS + b)*REQUEST_BITS +: REQUEST_BITS] != REQUEST_BITS'(REQUEST_MAX)) begin
+          saturated = 1'b0;
+        end
+      end
+    end
+    if (saturated && !probe_saturated) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          probe_wait[p][b] = 0;
+          probe_credited[p][b] = 1'b0;
+        end
+      end
+    end
+
+    // a pair still waiting when the window closes has waited at least that long
+    if (saturated || probe_saturated) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          credited = (ing_credit[p*BANKS + b] === 1'b1);
+          if (saturated) begin
+            probe_wait[p][b]++;
+            probe_credited[p][b] |= credited;
+          end
+          if (!saturated && !probe_credited[p][b]) begin
+            probe_starved++;
+          end
+          if ((saturated && credited) || !saturated) begin
+            if (probe_wait[p][b] > probe_wait_max) begin
+              probe_wait_max = probe_wait[p][b];
+            end
+            probe_wait[p][b] = 0;
+          end
+        end
+      end
+    end
+    if (saturated) begin
+      probe_cycles++;
+    end
+    probe_saturated = saturated;
+  endfunction
+
   // Head of any non-empty queue of a port, for beats that must be dropped
   function automatic bit pick_victim(input int port, input int avoid_bank, output beat_t item);
     for (int i = 1; i <= BANKS; i++) begin
@@ -163,6 +242,10 @@ module rob_tb_sender
     int                                  count;
 
     link = (ing_link_up === 1'b1);
+    cycle++;
+    if (probe_on) begin
+      follow_probe();
+    end
     valid_next = '0;
     data_next = '0;
     desc_next = '0;
@@ -213,6 +296,12 @@ module rob_tb_sender
       if (link || !follow_link) begin
         for (int b = 0; b < BANKS; b++) begin
           if (ing_credit[p*BANKS + b] === 1'b1 && !captured_valid[p]) begin
+
+            // every credit must answer a beat that the port reported and still holds
+            if (armed && queue[p][b].size() == 0) begin
+              bench_error("sender", $sformatf("cycle %0d: credit for port %0d bank %0d, which holds no beat for it", cycle,
+                                              p, b));
+            end
             if (wrong_bank_pending[p] > 0 && pick_victim(p, b, item)) begin
               captured[p] = item;
               captured_valid[p] = 1'b1;
