@@ -125,7 +125,7 @@ The last column names the testbench run or layout run that covers the case. Its 
      - The interface states the engine's share (at most 12 cycles) and the return time that 16 credits need (at most 4 cycles).
      - ``workload`` (replication model returning credits after 4 cycles)
    * - 23
-     - Allocator fairness, found by the testbench's probe. With every request count at 7 on every port and bank, eight of the 32 port and bank pairs, such as port 0 and bank 2, get no credit for the whole 168-cycle window, because the port order turns with the same period as the bank masks.
+     - Allocator fairness, found by the testbench's probe. With every request count at 7 on every port and bank, eight of the 32 port and bank pairs, such as port 0 and bank 2, get no credit for the whole 168-cycle window. The cause in the allocator has not been traced yet.
      - medium
-     - None yet. The specification sets no bound on a pair's wait, and the sustained workload still reaches 99.53%. A bound in the specification and an allocator whose port and bank pointers turn independently are the next work.
+     - None yet. The specification sets no bound on a pair's wait, and the sustained workload still reaches 99.53%. A bound in the specification, and an allocator that meets it, are the next work.
      - ``config`` prints ``credit_wait_max`` (168 cycles, a lower bound)
