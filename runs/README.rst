@@ -42,3 +42,28 @@ Each row is one layout run that decided something. WNS and TNS are setup slack a
      - 42,553
      - 6,380
      - ``r001_first_placement.rst``
+   * - 2
+     - 090dba0
+     - rob_bank, LANES 8
+     - GDS
+     - +10.3
+     - 0
+     - +7.2
+     - 0
+     - 0 (sign-off)
+     - 43,671
+     - 7,503
+     - ``r002_routing.rst``
+   * - 2
+     - 9aee572 and the flow of 090dba0
+     - rob_engine
+     - ECO on the routed database
+     - -114.1
+     - -7,624
+     - +1.8
+     - 0
+     - 42
+     - about 43,400
+     - about 6,800
+     - ``r002_routing.rst``
+
