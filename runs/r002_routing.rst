@@ -85,6 +85,6 @@ Engine
      - +1.8
      - 584.2
 
-The engine's registers are clocked about 590 ps after its pin at SS, because its tree is balanced to the bank registers behind the bank clock pins (about 242 ps inside the bank). With 5% derate on both clock paths, such a long tree costs about 30 ps on every path, and the ECO's repair made setup worse, not better. The router ended with 42 markers after the ECO. A second attempt with changed tree settings reached -278 ps after routing and was not kept. The engine's miss stays open in ``signoff/pending``. Not run on the engine: a whole sign-off, the IR-drop analysis with the bump sources, and the GDS merge with the banks.
+The engine's registers are clocked about 590 ps after its pin at SS, because its tree is balanced to the bank registers behind the bank clock pins (about 242 ps inside the bank). With 5% derate on both clock paths, such a long tree costs about 30 ps on every path, and the ECO's repair made setup worse, not better. The router ended with 42 markers after the ECO. A second attempt, with engine settings that are not committed, reached -278 ps after routing. The engine's miss stays open in ``signoff/pending``. Not run on the engine: a whole sign-off, the IR-drop analysis with the bump sources, and the GDS merge with the banks.
 
 Flat timing of the engine's placed netlist with the banks' extracted parasitics (``make flat-timing``) failed at both corners: setup -681 ps at SS on a bank scan chain to ``scan_out``, before the scan ports' functional budget was set to 0, and -164.6 ps from crossbar slice 7 to ``u_bank7`` on a functional path; hold -9.2 ps at FF on ingress inputs before hold repair. These figures rest on the engine's placed wiring and are estimates.
