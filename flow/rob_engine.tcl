@@ -14,7 +14,9 @@ set synth_blackboxes {rob_bank}
 set core_margin 2.16
 set aspect_ratio 2.0
 set spine_height 111.0
-set bank_channel 5.0
+# With the bank's 180 um width, this channel makes the bank pitch 185.328 um, a whole number of
+# 0.432 um (the common step of sites and M5 tracks), so that every bank's pins land on tracks.
+set bank_channel 5.328
 set bank_master rob_bank
 set keepout_size 45.0
 set keepout_from_east [expr {1.0 / 3.0}]
@@ -29,9 +31,9 @@ set keepout_layer M7
 set engine_scan_chains {32 33 34 35 36 37 38 39}
 
 # Power grid
-# M9 carries one VSS and one VDD strap every 50 um, centred at x = 5 + 50i and 30 + 50i, under
-# the columns of 16 um bumps; M8 crosses them every 25 um a net and M7 reaches down to the banks'
-# M6 pins and the engine's own M6 straps.
+# M9 carries one VSS and one VDD strap every 50 um, centred at x = 12.5 + 50i and 37.5 + 50i, so
+# that a column of 16 um bumps over each stays inside its 50 um square; M8 crosses them every 25 um
+# a net and M7 reaches down to the banks' M6 pins and the engine's own M6 straps.
 set grid_pin_layer M9
 set grid_fed_at_pins 0
 set grid_straps {
@@ -39,7 +41,7 @@ set grid_straps {
   M6 0.288 0.096 5.4 0.513
   M7 0.544 4.856 10.8 1.000
   M8 1.6 10.9 25.0 2.000
-  M9 1.6 23.4 50.0 2.840
+  M9 1.6 23.4 50.0 10.340
 }
 # Vias above M6 keep the deck's cut spacing only at these pitches.
 set grid_connections {
@@ -66,6 +68,9 @@ set place_density 0.60
 # west end with the ingress, whose request, credit and port registers they use. Each spine
 # column's pipelines sit by its banks' result pins, and the half and final registers between the
 # columns and the east end.
+# Only the AXI4-Lite port registers are held in the north-east strip: the counters and the core
+# copy of the configuration follow their logic, which otherwise piles up at the strip's west edge
+# beside u_bank3, where the router cannot clear the crowd.
 set unit_regions {
   column1  {u_xbar.g_slice[1].* u_xbar.g_slice[5].*} {u_bank0 0.92 1.18}
   west     {u_ingress.* u_alloc.* u_xbar.u_check.*} 40
@@ -79,5 +84,25 @@ set unit_regions {
   spine3   {u_spine.g_column[3].*} {u_bank3 0.60 1.00}
   spine7   {u_spine.g_half[1].* u_spine.u_return_final.* u_spine.u_hole_final.*} {u_bank7 0.55 0.95}
   east     {u_egress.* u_rtx.*} 40
-  strip    {u_csr.*} 0
+  strip    {u_csr.aw_* u_csr.ar_* u_csr.w_* u_csr.*ready_q u_csr.*valid_q u_csr.*resp_q u_csr.rdata_q*} 0
 }
+
+# Clock tree
+# The tree builder matches the bank clock pins to the insertion delay of the banks' timing views,
+# so the engine's registers come out about 600 ps (SS) behind clk_core. clk_axil has a short tree
+# of its own, which is delayed at its root by a chain of tree buffers until its registers meet
+# clk_core's mean arrival, because the two clocks are timed as one synchronous pair.
+set clock_alignment {clk_axil clk_core}
+set clock_alignment_tolerance 5.0
+set clock_delay_cell BUFx12_ASAP7_75t_$flop_threshold
+
+# Hold repair
+# The port budgets count from a register clocked 600 ps behind the clock port, so the 5% derates
+# leave every input about 100 ps of hold to make up; the delay cells of the regular threshold give
+# twice the delay of a buffer of the same area.
+lappend hold_cells {*}[lmap size {1 2 3 4} {format HB%sxp67_ASAP7_75t_R $size}]
+
+# Timing ECO
+# A large ECO round near the banks' corners can leave the router a few violations; further calls
+# from the standing wires clear them.
+set eco_route_rounds 3

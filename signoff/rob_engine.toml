@@ -1,10 +1,14 @@
 # Engine level sign-off
-include = "signoff/rob_engine.limits.toml"
+include = ["signoff/rob_engine.limits.toml", "signoff/rob_engine_bumps.toml"]
 design = "design.json"
+
+# Timing views of the bank, one for each corner
+[vars]
+bank_views = "build/rob_bank/views"
 
 [files]
 synth = "build/rob_engine/1_synth.v"
-def = "build/rob_engine/final.def"
+def = "build/rob_engine/9_final.def"
 gds = "build/rob_engine/final.gds"
 
 [[mode]]
@@ -40,7 +44,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "rob_bank"
 lef = "build/rob_bank/views/rob_bank.lef"
 gds = "build/rob_bank/final.gds"
-lib = { slow = "build/rob_bank/views/rob_bank_slow.lib", fast = "build/rob_bank/views/rob_bank_fast.lib", typical = "build/rob_bank/views/rob_bank_typical.lib" }
+lib = { slow = "$bank_views/rob_bank_ss.lib", fast = "$bank_views/rob_bank_ff.lib", typical = "$bank_views/rob_bank_tt.lib" }
 
 [[crossing]]
 scheme = "reset"
