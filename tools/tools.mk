@@ -32,3 +32,6 @@ FLOW_HOOKS ?= tools/hooks
 
 # compile a file list in the two-state simulator: $(call sim_compile,FILE_LIST,TOP,FOLDER,JOBS)
 sim_compile = $(SIM_COMPILED) --binary --timing -j $(4) -Wno-fatal -f $(1) --top-module $(2) -Mdir $(3)
+
+# show synthesis's line on the clock it reached: $(call synth_summary,LOG)
+synth_summary = grep -h 'FLOW-040' $(1)
