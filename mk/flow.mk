@@ -62,7 +62,7 @@ $(BUILD)/$(1)/1_synth.sha: $($(1)_VIEWS) FORCE
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sha
 	@echo "flow: $(1) synthesis"
 	@$$(call flow_log,$(1),$$(call flow_env,$(1)) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SOURCES="$$($(1)_SOURCES)" $$(synth_run),1_synth)
-	@grep -h 'FLOW-040' $(BUILD)/$(1)/1_synth.log
+	@$$(call synth_summary,$(BUILD)/$(1)/1_synth.log)
 endef
 
 # One layout stage of a level
