@@ -111,7 +111,7 @@ $(BUILD)/%/place.png: $(BUILD)/%/5_place.odb flow/picture.tcl
 	@echo "flow: $* picture"
 	@$(call flow_log,$*,LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/$*/5_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(if $(filter rob_bank,$*),0.2,0.5) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl,picture)
 
-.SECONDARY: $(FLOW_BANK)/views/rob_bank_ss.sha $(FLOW_BANK)/views/rob_bank_ff.sha $(FLOW_BANK)/final.sha
+.SECONDARY: $(FLOW_BANK)/views/rob_bank_ss.sha $(FLOW_BANK)/views/rob_bank_ff.sha $(FLOW_BANK)/views/rob_bank_tt.sha $(FLOW_BANK)/final.sha
 
 .PHONY: synth-bank floorplan-bank scan-bank pdn-bank place-bank cts-bank route-bank eco-bank finish-bank \
   gds-bank views-bank \
@@ -126,7 +126,9 @@ route-bank: $(FLOW_BANK)/7_route.odb
 eco-bank: $(FLOW_BANK)/8_eco.odb
 finish-bank: $(FLOW_BANK)/9_final.odb
 gds-bank: $(FLOW_BANK)/final.gds
-views-bank: $(BANK_VIEWS)
+# The typical view serves sign-off's power and clock-slew corner; the engine's layout reads the slow and fast ones.
+BANK_TYPICAL_VIEW := $(FLOW_BANK)/views/rob_bank_tt.lib
+views-bank: $(BANK_VIEWS) $(BANK_TYPICAL_VIEW)
 synth-engine: $(FLOW_ENGINE)/1_synth.v
 floorplan-engine: $(FLOW_ENGINE)/2_floorplan.odb
 scan-engine: $(FLOW_ENGINE)/3_scan.odb
