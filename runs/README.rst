@@ -66,4 +66,16 @@ Each row is one layout run that decided something. WNS and TNS are setup slack a
      - about 43,400
      - about 6,800
      - ``r002_routing.rst``
+   * - 3
+     - 892d0ae
+     - rob_engine
+     - detailed routing
+     - -248.9
+     - see record
+     - +3.8
+     - 0
+     - 0
+     - see record
+     - see record
+     - ``r003_engine_route.rst``
 
