@@ -44,6 +44,6 @@ The worst path runs from bank 3's result pins to the spine column's return regis
    151.9  1537.1   seven hold buffers before out_data[45]
   -248.9   slack (VIOLATED)
 
-Three causes show in it. The bank's timing view gives its result pins 476 ps from the clock pin with a 297 ps slew, because the bank's constraints load its outputs with 5 fF while the engine hangs 18 fF on them, so the bank never sized its output drivers for the real wire. The column's return register sits about 440 ps of repeaters away from the bank pins that feed it. And hold repair at the fast corner put 152 ps of buffers on the same path, because the engine's registers are clocked some 600 ps after the pin while the bank's outputs leave about 400 ps after it, and 5% derates on both clock paths widen that gap at each corner. The next run takes a realistic output load into the bank's constraints, holds each column's return registers at their bank's result pins, and balances the engine's tree against the bank pins by corner. Setup was -53 ps after routing in run 2, with engine settings from before the pitch change, so the column placement is the first suspect.
+Three causes show in it. The bank's timing view gives its result pins 476 ps from the clock pin with a 297 ps slew, because the bank's constraints load its outputs with 5 fF while the engine hangs 18 fF on them, so the bank never sized its output drivers for the real wire. The column's return register sits about 440 ps of repeaters away from the bank pins that feed it. And hold repair put 152 ps of buffers on the same path. The launch and capture clocks are matched at SS (the bank's registers sit about 240 ps behind its clock pin, which the engine's tree reaches at 403 ps, against 646 ps at the capture register), so the hold padding comes from another corner, which has not been traced yet. The next run takes a realistic output load into the bank's constraints and holds each column's return registers at their bank's result pins. Setup was -53 ps after routing in run 2, with engine settings from before the pitch change, so the column placement is the first suspect.
 
 Not run here: the ECO stage, the engine's sign-off, its IR drop and the GDS merge with the banks.
