@@ -42,7 +42,7 @@ test-early:
 	$(SIGNOFF) run signoff/rob_engine.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/rob_engine/5_place.def --out $(BUILD)/signoff/ci_engine_early
 
 # floorplan and scan targets, with the check's own self-test
-test-checks: check-selftest check-floorplan-bank check-floorplan-engine count-cells
+test-checks: check-selftest check-floorplan-bank check-floorplan-engine count-cells xcheck
 
 # last netlist of the flow against the RTL
 test-equiv: equiv
