@@ -66,10 +66,10 @@ set_output_delay {*}$axil_outside -max 640 $axil_outputs
 set_output_delay {*}$axil_outside -min 0 $axil_outputs
 
 # scan ports, idle in this mode
-# The tester holds them still while scan is off, so the outside takes none of the cycle.
-set_input_delay {*}$core_outside -max 0 [get_ports scan_in*]
+# The tester holds them still while scan is off, so the outside takes only 10 ps of the cycle.
+set_input_delay {*}$core_outside -max 10 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 10 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # resets

@@ -19,12 +19,25 @@ sdc = ["constraints/rob_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/rob_engine_shift.sdc"]
 
-# Scan ports are held still in functional mode, so the outside takes none of the cycle; the tester's own budget holds in shift mode.
+# Scan ports are held still in functional mode, so the outside takes only 10 ps of the cycle; the tester's own budget holds in shift mode.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.01]
+output_ns = [0.0, 0.01]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Clock and reset pins are driven like every other input.
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
