@@ -203,9 +203,29 @@ dict for {clock chains} $scan_plan {
     west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}]]
   set edge [lindex [lsort -real -stride 2 -index 1 $distances] 0]
 
-  # Cut the strips along the edge
-  set placed [lsort -integer -index 1 [lmap flop $flops {
-    concat [list [lindex $flop 0]] [edge_coordinates $edge [lindex $flop 1] [lindex $flop 2]]
+  # Keep the flip-flops of each clock gate together
+  # After the tree, registers behind different gates sit tens of ps apart, so a hop between them
+  # needs hold buffers. The gates' groups are laid along the edge by their mean position, and the
+  # strips are cut from that order.
+  set group_sum [dict create]
+  set group_size [dict create]
+  set placed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set group [[[$inst findITerm CLK] getNet] getName]
+    lassign [edge_coordinates $edge $x $y] along depth
+    dict incr group_size $group
+    if {![dict exists $group_sum $group]} {
+      dict set group_sum $group 0.0
+    }
+    dict set group_sum $group [expr {[dict get $group_sum $group] + $along}]
+    lappend placed [list $inst $along $depth $group]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set placed [lsort -index 3 $placed]
+  set placed [lsort -real -index 4 [lmap flop $placed {
+    set group [lindex $flop 3]
+    concat $flop [expr {[dict get $group_sum $group] / [dict get $group_size $group]}]
   }]]
   set by_position [lsort -real -index 1 [lmap chain $chains {
     lassign [edge_coordinates $edge {*}[port_location scan_in\[$chain\]]] in_along
@@ -222,6 +242,7 @@ dict for {clock chains} $scan_plan {
     incr index
 
     # Run out through the half nearer the scan input and back through the other
+    # Each half visits its groups from the edge inward, or back, and sweeps each group in bands.
     set half [expr {($size + 1) / 2}]
     set lower [lrange $strip 0 [expr {$half - 1}]]
     set upper [lrange $strip $half end]
@@ -230,9 +251,33 @@ dict for {clock chains} $scan_plan {
     } else {
       set halves [list $upper $lower]
     }
-    lassign [band_order [lindex $halves 0] 1 $in_along] out_leg previous
-    lassign [band_order [lindex $halves 1] 0 $previous] back_leg
-    set order [lmap flop [concat $out_leg $back_leg] {lindex $flop 0}]
+    set order {}
+    set previous $in_along
+    foreach leg $halves outward {1 0} {
+      set groups [dict create]
+      set depth_sum [dict create]
+      foreach flop $leg {
+        set group [lindex $flop 3]
+        dict lappend groups $group [lrange $flop 0 2]
+        if {![dict exists $depth_sum $group]} {
+          dict set depth_sum $group 0.0
+        }
+        dict set depth_sum $group [expr {[dict get $depth_sum $group] + [lindex $flop 2]}]
+      }
+      set visits [lmap group [dict keys $groups] {
+        list $group [expr {[dict get $depth_sum $group] / [llength [dict get $groups $group]]}]
+      }]
+      set visits [lsort -real -index 1 $visits]
+      if {!$outward} {
+        set visits [lreverse $visits]
+      }
+      set sweep $outward
+      foreach visit $visits {
+        lassign [band_order [dict get $groups [lindex $visit 0]] $sweep $previous] part previous
+        lappend order {*}[lmap flop $part {lindex $flop 0}]
+        set sweep [expr {!$sweep}]
+      }
+    }
 
     # Keep a synchronizer's first stage off the chain's end
     # Its input is asynchronous, so the tester would see a metastable bit.

@@ -45,6 +45,7 @@ endef
 # A run passes when the simulator exits with 0 and its last line is SCAN PASS.
 # $(1): level
 define scan_sim
+	@mkdir -p $(SCAN_DIR)/$(1)
 	@echo "scan: shift simulation of $(1) on $(if $(filter rob_bank,$(1)),$(SCAN_BANK_NETLIST),$(SCAN_ENGINE_NETLIST)), log in $(SCAN_DIR)/$(1)/sim.log"
 	@start=$$(date +%s.%N); \
 	SCAN_CELLS=$(SCAN_CELLS) SCAN_BANK_NETLIST=$(SCAN_BANK_NETLIST) SCAN_ENGINE_NETLIST=$(SCAN_ENGINE_NETLIST) \
