@@ -25,7 +25,9 @@ set data_inputs [all_inputs -no_clocks]
 if {![info exists ::env(VIEW_WITHOUT_DRIVERS)]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 5 [all_outputs]
+# The engine's wire from a bank pin to its first repeater or spine register loads each output
+# with about 18 fF, so the bank sizes its output drivers for 20 fF.
+set_load 20 [all_outputs]
 
 # port budgets
 # The tester's own budget: 30% of the shift period each way.

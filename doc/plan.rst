@@ -701,7 +701,7 @@ Each estimate is a sum of gate and wire delays by hand, and every SRAM figure re
 Bank port budgets
 ~~~~~~~~~~~~~~~~~
 
-Every bank input is driven from an engine register in the spine, and every bank output is captured by one. The worst input is the beat from the output register of column 3 at the centre to B3 or B7. The worst output leg is from a bank pin to its tap register in the spine, at most 150 um. The budgets count from the mean clock arrival at the port registers, which the engine tree matches at both levels.
+Every bank input is driven from an engine register in the spine, and every bank output is captured by one. The worst input is the beat from the output register of column 3 at the centre to B3 or B7. The worst output leg is from a bank pin to its tap register in the spine, at most 150 um. The budgets count from the mean clock arrival at the port registers, which the engine tree matches at both levels. Each output is loaded with 20 fF, the engine's wire to its first repeater or spine register: run 3 measured 18.4 fF on a result pin, where the first bank build, loaded with 5 fF, had left a 297 ps slew at the pin.
 
 .. list-table::
    :header-rows: 1

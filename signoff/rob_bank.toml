@@ -23,7 +23,7 @@ modes = ["func"]
 input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.40]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+load_ff = 20
 
 [[timing.port]]
 name = "*"
@@ -31,7 +31,7 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+load_ff = 20
 
 [[macro]]
 name = "fakeram_256x128"
