@@ -11,114 +11,121 @@ set block [ord::get_db_block]
 extract_routed 8_eco_routed
 report_stage 8_eco_routed
 
-# Record each instance's master, place and nets
-proc instance_snapshot {} {
-  set snapshot [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        lappend nets [[$iterm getMTerm] getName] [$net getName]
+# Repair on the extracted wires
+# A hook may take the whole repair, its routing included, and set eco_done; the steps below
+# then stand aside.
+set eco_done 0
+source_hook eco_repair
+if {!$eco_done} {
+  # Record each instance's master, place and nets
+  proc instance_snapshot {} {
+    set snapshot [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend nets [[$iterm getMTerm] getName] [$net getName]
+        }
       }
+      dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
     }
-    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    return $snapshot
   }
-  return $snapshot
-}
-set before [instance_snapshot]
+  set before [instance_snapshot]
 
-# Repair what the routed wires break
-# Each repair runs only where its check fails, so that a clean database keeps every wire.
-global_route -start_incremental
-puts "flow: [repair_limits 0] slew and load violations repaired"
-if {[worst_slack -max] < $eco_setup_margin} {
-  puts "flow: repairing setup, worst [format %.1f [worst_slack -max]] ps"
-  repair_timing -setup -setup_margin $eco_setup_margin
-}
-if {[worst_slack -min] < $eco_hold_margin} {
-  puts "flow: repairing hold, worst [format %.1f [worst_slack -min]] ps"
-  allow_hold_cells
-  repair_timing -hold -hold_margin $eco_hold_margin
-}
+  # Repair what the routed wires break
+  # Each repair runs only where its check fails, so that a clean database keeps every wire.
+  global_route -start_incremental
+  puts "flow: [repair_limits 0] slew and load violations repaired"
+  if {[worst_slack -max] < $eco_setup_margin} {
+    puts "flow: repairing setup, worst [format %.1f [worst_slack -max]] ps"
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {[worst_slack -min] < $eco_hold_margin} {
+    puts "flow: repairing hold, worst [format %.1f [worst_slack -min]] ps"
+    allow_hold_cells
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
 
-# Legalize the new and resized cells alone
-# Every other cell is locked in place for the legalizer, then given back its status.
-set changed {}
-set statuses [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set statuses $name PLACED
-    $inst setPlacementStatus LOCKED
+  # Legalize the new and resized cells alone
+  # Every other cell is locked in place for the legalizer, then given back its status.
+  set changed {}
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set statuses $name PLACED
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-if {[llength $changed]} {
-  detailed_placement
-}
-dict for {name status} $statuses {
-  [$block findInst $name] setPlacementStatus $status
-}
-puts "flow: [llength $changed] new or resized cells"
+  if {[llength $changed]} {
+    detailed_placement
+  }
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  puts "flow: [llength $changed] new or resized cells"
 
-# Remove the wires of every net whose pins changed, moved or were swapped
-set touched [dict create]
-set after [instance_snapshot]
-dict for {name record} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $record} {
-    continue
-  }
-  foreach {pin net} [lindex $record 2] {
-    dict set touched $net 1
-  }
-  if {[dict exists $before $name]} {
-    foreach {pin net} [lindex [dict get $before $name] 2] {
+  # Remove the wires of every net whose pins changed, moved or were swapped
+  set touched [dict create]
+  set after [instance_snapshot]
+  dict for {name record} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $record} {
+      continue
+    }
+    foreach {pin net} [lindex $record 2] {
       dict set touched $net 1
     }
+    if {[dict exists $before $name]} {
+      foreach {pin net} [lindex [dict get $before $name] 2] {
+        dict set touched $net 1
+      }
+    }
   }
-}
-set rewired 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
+  set rewired 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
+    }
   }
-}
-puts "flow: [dict size $touched] nets touched, $rewired of them lose their wires"
-global_route -end_incremental
+  puts "flow: [dict size $touched] nets touched, $rewired of them lose their wires"
+  global_route -end_incremental
 
-# Route every signal net that has no wires
-# Repairs may take the wires off the nets that they change themselves.
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
-      && [$net getITermCount] + [$net getBTermCount] > 1} {
-    incr unrouted
+  # Route every signal net that has no wires
+  # Repairs may take the wires off the nets that they change themselves.
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+        && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr unrouted
+    }
   }
-}
-puts "flow: $unrouted nets to route"
-if {$unrouted} {
-  detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter $route_iterations \
-    -bottom_routing_layer [lindex [split $routing_layers -] 0] -top_routing_layer $top_layer
-  set channel [open $reports/8_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-  puts "flow: $violations router violations after the ECO, report in $reports/8_eco_drc.rpt"
-
-  # Route again from the standing wires while violations are left
-  # A level may allow further calls in eco_route_rounds; each goes on from the last one's wires.
-  set round 1
-  while {$violations > 0 && [info exists eco_route_rounds] && $round < $eco_route_rounds} {
-    incr round
+  puts "flow: $unrouted nets to route"
+  if {$unrouted} {
     detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter $route_iterations \
       -bottom_routing_layer [lindex [split $routing_layers -] 0] -top_routing_layer $top_layer
     set channel [open $reports/8_eco_drc.rpt]
     set violations [regexp -all -line {^\s*violation type} [read $channel]]
     close $channel
-    puts "flow: $violations router violations after round $round of the ECO route"
+    puts "flow: $violations router violations after the ECO, report in $reports/8_eco_drc.rpt"
+
+    # Route again from the standing wires while violations are left
+    # A level may allow further calls in eco_route_rounds; each goes on from the last one's wires.
+    set round 1
+    while {$violations > 0 && [info exists eco_route_rounds] && $round < $eco_route_rounds} {
+      incr round
+      detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter $route_iterations \
+        -bottom_routing_layer [lindex [split $routing_layers -] 0] -top_routing_layer $top_layer
+      set channel [open $reports/8_eco_drc.rpt]
+      set violations [regexp -all -line {^\s*violation type} [read $channel]]
+      close $channel
+      puts "flow: $violations router violations after round $round of the ECO route"
+    }
   }
 }
 

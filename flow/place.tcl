@@ -14,9 +14,15 @@ global_placement -timing_driven -routability_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
 
 # Repair slew, load and fanout
-# The scan enable is held at 0 in the functional mode, so its port net is repaired explicitly.
+# Case analysis holds the test ports still in the functional mode and leaves their nets without
+# slews, so the cases are lifted for the repair and set again after it.
 estimate_parasitics -placement
-repair_design -case_ports
+foreach port $test_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_design
+read_constraints
+set_routing_layers -signal $routing_layers
 
 # Legalize, then repair setup on placement estimates
 detailed_placement
