@@ -20,6 +20,9 @@ set_clock_uncertainty -hold 18 -from [get_clocks clk_axil] -to [get_clocks clk_c
 set_case_analysis 0 [get_ports scan_en]
 # Functional mode keeps every reset behind its synchronizer.
 set_case_analysis 0 [get_ports test_mode]
+# Functional use holds the scan inputs still, as the integration notes require, so their long
+# wires to the banks carry no functional path.
+set_case_analysis 0 [get_ports scan_in*]
 
 # derates
 set_timing_derate -early 0.95
@@ -27,7 +30,10 @@ set_timing_derate -late 1.05
 
 # drivers and loads
 if {![info exists ::env(VIEW_WITHOUT_DRIVERS)]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  # The chip's clock tree drives each clock pin from a leaf buffer of its own, which the
+  # integration notes set at the strength of BUFx8 at least.
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_core clk_axil}]
 }
 set_load 5 [all_outputs]
 

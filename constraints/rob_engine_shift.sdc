@@ -23,7 +23,10 @@ set_timing_derate -late 1.05
 
 # drivers and loads
 if {![info exists ::env(VIEW_WITHOUT_DRIVERS)]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  # The chip's clock tree drives each clock pin from a leaf buffer of its own, which the
+  # integration notes set at the strength of BUFx8 at least.
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_core clk_axil}]
 }
 set_load 5 [all_outputs]
 

@@ -19,7 +19,7 @@ Clocks
      - 781.25 MHz
      - ``clk_core`` divided by two in the chip's clock controller, rising edges aligned with ``clk_core``
 
-The two clocks are timed as one synchronous pair, and the engine has no synchronizer between them. Their rising edges may differ by at most 10 ps at the engine's pins, at every corner. The engine's constraints add these 10 ps to the uncertainty of every path between the two clocks, 29 ps for setup and 18 ps for hold, so a larger skew is not covered by its timing. Both clock pins are at the middle of the north edge.
+The two clocks are timed as one synchronous pair, and the engine has no synchronizer between them. Their rising edges may differ by at most 10 ps at the engine's pins, at every corner. The engine's constraints add these 10 ps to the uncertainty of every path between the two clocks, 29 ps for setup and 18 ps for hold, so a larger skew is not covered by its timing. Both clock pins are at the middle of the north edge, and their wire crosses a bank on M7 to the clock tree's root in the spine. Drive each pin from a clock buffer at least as strong as ``BUFx8_ASAP7_75t_R``, which the engine's timing assumes.
 
 Resets
 ------
@@ -123,7 +123,7 @@ The die's thermal and process monitor goes into the keep-out of 45 x 45 um on th
 Scan
 ----
 
-Full scan has 40 chains, shifted at 100 MHz with ``scan_en`` and ``test_mode`` high. The scan ports stand with the clocks and resets at the centre of the north edge, on M7. In functional use hold ``scan_en`` and ``test_mode`` at 0 and the scan inputs still, because the functional constraints give the scan ports no time outside the engine. The flow stitches the chains by location after global placement, and the chain lengths below are those of the flow's chain reports at 8 lanes.
+Full scan has 40 chains, shifted at 100 MHz with ``scan_en`` and ``test_mode`` high. The scan ports stand with the clocks and resets at the centre of the north edge, on M7. In functional use hold ``scan_en`` and ``test_mode`` at 0 and the scan inputs still. The functional constraints take the scan inputs as constant, so the engine's functional timing view has no arcs on them, and they give the scan outputs 10 ps outside the engine. The flow stitches the chains by location after global placement, and the chain lengths below are those of the flow's chain reports at 8 lanes.
 
 .. list-table::
    :header-rows: 1

@@ -87,6 +87,10 @@ set unit_regions {
   strip    {u_csr.aw_* u_csr.ar_* u_csr.w_* u_csr.*ready_q u_csr.*valid_q u_csr.*resp_q u_csr.rdata_q*} 0
 }
 
+# Test ports
+# The functional constraints hold the scan inputs still too, so repairs lift their cases as well.
+lappend test_ports scan_in*
+
 # Clock tree
 # The tree builder matches the bank clock pins to the insertion delay of the banks' timing views,
 # so the engine's registers come out about 600 ps (SS) behind clk_core. clk_axil has a short tree

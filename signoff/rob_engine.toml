@@ -28,13 +28,14 @@ output_ns = [0.0, 0.01]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Clock and reset pins are driven like every other input.
+# The chip's clock tree drives each clock pin from a leaf buffer, as strong as BUFx8 at least.
 [[timing.port]]
 name = "clk_*"
 modes = ["func"]
-driver = "BUFx2_ASAP7_75t_R"
+driver = "BUFx8_ASAP7_75t_R"
 load_ff = 5
 
+# Reset pins are driven like every other input.
 [[timing.port]]
 name = "rst_*"
 modes = ["func"]
