@@ -45,6 +45,11 @@ foreach module $synth_blackboxes {
   read_rtl -blackbox $module
 }
 read_rtl -top $level -include rtl {*}$::env(SYNTH_SOURCES)
+
+# Keep the borders of the modules that placement finds by path
+if {[llength $synth_kept_modules]} {
+  set_keep_hierarchy -in_place {*}$synth_kept_modules
+}
 link_design $level
 
 # Read the functional constraints
@@ -68,4 +73,4 @@ report_estimate -path_count 4 > $reports/synth_estimate.rpt
 report_cell_usage > $reports/synth_cells.rpt
 report_checks -path_count 20 > $reports/synth_checks.rpt
 write_register_record $reports/synth_registers.tsv
-write_netlist $level_dir/1_synth.v
+write_netlist -flat -paths $level_dir/1_synth.v
