@@ -6,6 +6,7 @@ set macro_libraries [list $platform/lib/NLDM/$sram_master.lib]
 
 # Synthesis
 set synth_blackboxes {}
+set synth_kept_modules {}
 
 # Floorplan
 # The width is the engine's bank pitch; the height follows from the synthesized area.

@@ -8,6 +8,9 @@ set macro_libraries [list $bank_views/rob_bank_CORNER.lib]
 
 # Synthesis
 set synth_blackboxes {rob_bank}
+# The spine's merge stages and the crossbar's slices keep their borders, so that their gates,
+# and not only their registers, carry the instance path that the unit regions place by.
+set synth_kept_modules {rob_spine_merge rob_xbar_west rob_xbar_east rob_xbar_repeater}
 
 # Floorplan
 # The die is twice as wide as tall; its height is two bank rows and the spine between them.
