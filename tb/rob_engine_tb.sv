@@ -1929,6 +1929,11 @@ module rob_engine_tb;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
 
+    // Keep the design's assertions off until the first reset has reached every unit
+    // Registers power up in any state, and a random start can satisfy an assertion's own
+    // reset condition before the synchronized reset arrives.
+    $assertoff(0, dut);
+
     // hold inputs idle and both resets asserted from the start
     rst_core_n = 1'b0;
     rst_axil_n = 1'b0;
@@ -1953,6 +1958,7 @@ module rob_engine_tb;
     replication.hold = (test_name == "fp");
 
     // release both resets between edges
+    $asserton(0, dut);
     rst_core_n = 1'b1;
     rst_axil_n = 1'b1;
     repeat (4) @(posedge clk_core);
