@@ -42,3 +42,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into chains after floorplan and global placement"
+
+# The bank takes a reset that the engine has already synchronized, so test_mode, which acts only at
+# the engine's synchronizers, is kept as a port of the common test interface and read nowhere.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode acts only at the engine's reset synchronizers; the bank keeps the port of the common test interface"
