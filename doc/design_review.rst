@@ -129,3 +129,29 @@ The last column names the testbench run or layout run that covers the case. Its 
      - medium
      - None yet. The specification sets no bound on a pair's wait, and the sustained workload still reaches 99.53%. A bound in the specification, and an allocator that meets it, are the next work.
      - ``config`` prints ``credit_wait_max`` (168 cycles, a lower bound)
+   * - 24
+     - Scan chains stitched by location alone hop between flip-flops behind different clock gates. After the tree such a hop sees 20 to 30 ps of skew and takes a hold buffer, so a bank carried 8,415 hold buffers, 19% of its cells, and its routed utilization rose to 66.2%.
+     - medium
+     - The stitch keeps each clock gate's flip-flops together along the chain, so a chain crosses a gate about 20 times. A bank now has 1,716 hold buffers.
+     - run 4 (bank), scan shift simulation (``make scan-sim-bank``)
+   * - 25
+     - The bank's constraints loaded its outputs with 5 fF, while the engine hangs about 18 fF on a result pin. The bank never sized its result drivers, and the engine read 476 ps from the bank's clock pin to a result pin with a 297 ps slew, 249 ps short at SS.
+     - high
+     - The bank's outputs are loaded with 20 fF. The slow view now gives about 370 ps at the engine's load.
+     - run 4 (engine builds a and e)
+   * - 26
+     - The ECO's plain repair of two slew violations rebuffered a result net on estimated wires and took that path from +66 ps to -101 ps, so the engine left the ECO 53 ps worse than it entered.
+     - medium
+     - The ECO takes the router's own repair rounds on extracted wires, which undo a round that loses.
+     - run 4 (engine build e, -24.5 ps to -14.4 ps)
+   * - 27
+     - A clock gate stands about 170 ps ahead of its registers in the engine's tree and needs about 70 ps of setup. The ingress port gates take their enable from ``ing_valid`` and the retransmit output gate from ``rtx_ready``, so these enables miss setup at SS by up to 14 ps, and the retransmit read pointer, clocked 47 ps ahead of the mean, misses too.
+     - medium
+     - Open. Splitting the gates, loading through multiplexers and an enable without the reset were tried and did not close it (run 4, builds f to h).
+     - run 4 (engine build e)
+   * - 28
+     - Gate-level runs of the testbench start from random or all-ones register states. The engine's assertions take their own synchronized reset as their enable, and that register can start at 1 while the banks' outputs hold garbage, so an assertion fired in the first three cycles of every run.
+     - low
+     - The testbench keeps the design's assertions off until it releases the first reset, by which time every unit has taken the reset.
+     - sign-off ``gatesim`` of the bank
+

@@ -1,0 +1,121 @@
+Run 4: hold buffers, the bank's result drivers and the engine's spine
+=====================================================================
+
+Run 3 left the bank with 8,415 hold buffers and the engine 249 ps short at SS. This run traced both to their causes and took the engine to -14.4 ps after routing and ECO. Every figure below is from the flow's stage summaries (``build/LEVEL/reports/STAGE_summary.rpt``), read in a fresh session with extracted wires, at 8 threads.
+
+Bank
+----
+
+A scan hop between flip-flops behind different clock gates sees 20 to 30 ps of skew after the tree, and each such hop took a hold buffer: 6,740 of the bank's hold buffers ended on a scan input. The stitch now keeps each gate's flip-flops together along the chain (``flow/scan_stitch.tcl``), so a chain crosses a gate only about 20 times. The bank's outputs are now loaded with 20 fF in its constraints, the engine's wire to its first repeater (run 3 measured 18.4 fF), so the bank sizes its result drivers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Cells
+     - Hold buffers
+     - Utilization
+     - Setup SS (ps)
+     - Hold FF (ps)
+   * - run 3 (chains by location alone, 5 fF)
+     - 43,684
+     - 8,415
+     - 66.2%
+     - +9.1
+     - +8.0
+   * - chains by clock gate
+     - 37,129
+     - 1,880
+     - 64.4%
+     - +14.1
+     - +7.7
+   * - final of this run (20 fF, placement repair as below)
+     - 36,922
+     - 1,716
+     - 64.3%
+     - +13.8
+     - +8.9
+
+At the engine's load, the slow view now gives 370 ps from the clock pin to a result pin with a 55 to 130 ps slew, where run 3 read 476 ps and 297 ps. The scan shift simulation passed on all four chains.
+
+Engine
+------
+
+The engine was built eight times against this bank. The table gives setup at SS after repair on the global routes, after detailed routing, and after the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Global route (ps)
+     - Routed (ps)
+     - ECO (ps)
+     - Clock mean SS (ps)
+   * - a: the new bank alone
+     - -37.3
+     - -36.1
+     - -88.8
+     - 607
+   * - b: clock pins driven as a BUFx8 leaf, tree without useful skew
+     - -126.9
+     - not routed further
+     -
+     - 543
+   * - c: clock pins as in b, default tree
+     - -177.6
+     - not routed further
+     -
+     - 505
+   * - d: c with the scan inputs held still in functional mode
+     - -172.6
+     - stopped, 300 to 400 router violations after 15 iterations
+     -
+     - 515
+   * - e: d with the spine merges and crossbar slices kept whole in synthesis
+     - -29.1
+     - -24.5
+     - -14.4
+     - 500
+   * - f: e with each ingress port gate split in four
+     - -49.7
+     - -57.5
+     - -62.1
+     - 501
+   * - g: e with the ingress and retransmit registers loaded by multiplexers
+     - -160.1
+     - stopped, 700 router violations after 7 iterations
+     -
+     - 498
+   * - h: e with the ingress gate enable free of the reset
+     - -251.9 (-83.8 before the repair)
+     - -197.0
+     - -197.0
+     - 511
+
+Build e is the committed state. The ECO of build a made things worse because its plain repair of two slew violations rebuffered a result net and took that path from +66 ps to -101 ps. The ECO now takes the router's own repair rounds, which work on extracted wires and undo a round that loses (``tools/hooks/eco_repair.tcl``); on build e they took -24.5 ps to -14.4 ps.
+
+The clock pins were driven by ``BUFx2`` in the constraints, which gave ``clk_core`` a 194 ps slew across its 24 fF of M7 wire over the bank and cost about 160 ps of latency before the root buffer. A chip clock tree drives the pin from a leaf buffer, so the constraints and the integration notes now assume ``BUFx8``, and the mean arrival fell from 607 ps to about 500 ps.
+
+In build c the worst paths ran from the scan inputs at the north edge to the south banks' scan pins in functional mode, 500 um with 10 ps of budget. The integration notes already ask for the scan inputs to be held still in functional use, so the functional constraints now hold them by case analysis.
+
+Synthesis had flattened the spine's merge stages, so their gates carried no instance path, fell outside the unit regions and were placed far from their registers. Repair then strung buffer chains across the spine (one result net in build d ran through 14 buffers between x = 240 and 800 um). With the merge stages and crossbar slices kept whole, their gates stay in their regions, and build e routed at -24.5 ps.
+
+The worst paths of build e end at clock gates and registers that an input pin feeds:
+
+::
+
+   Startpoint: ing_valid[2] (input port clocked by clk_core)
+   Endpoint: u_ingress.g_port[2].u_port_gate.u_icg (clock gating check)
+     534.9   clock network delay
+     290.0   824.9 ^ input external delay
+      26.5   851.5 ^ ing_valid[2] (in)
+      41.2   892.6 ^ _18526_/Y (OR2x6)
+     327.3   967.3   clock network delay at the gate
+     -68.7   879.6   library setup time
+     -14.3   slack (VIOLATED)
+
+A clock gate stands at the top of its branch, about 170 ps ahead of the registers behind it, and its setup is about 70 ps, so an enable that comes straight from a pin with a 290 ps budget has about 100 ps for the pin's wire and the enable logic. ``rtx_ready`` fails the same way at the retransmit output gate and at the read pointer, whose register the tree clocks 47 ps ahead of the mean. Builds f to h tried three fixes in the RTL and none closed it: split gates still stood about 155 ps ahead, multiplexers crowded the west end until the router could not finish, and without the reset OR on the enable the placement changed enough that the spine paths failed again. In build h the spine's unit regions were packed against their edges, and repair buffers were legalized up to 100 um from their nets. The spine columns need regions that fit their cells, and the enables from pins need gates that the tree places next to their registers. Both stay open.
+
+The engine has 59,814 cells as placed, of which 14,137 are hold buffers. 1,280 input ports carry a chain of them, because the 0 ps minimum input budget counts from a register clocked about 500 ps behind the clock port, and the 5% derates then leave about 40 ps of hold to make up at FF.
+
+Not run here: flat timing on these builds and the engine's whole sign-off, which the next record gives where they finished.
