@@ -67,6 +67,7 @@ endif
 
 # Time both corners, each to the end, and fail if either fails
 flat-timing: flat-engine
+	@mkdir -p $(FLAT_DIR)
 	@echo "flat: engine $(FLAT_ENGINE_NETLIST) ($(FLAT_ENGINE_STAGE), $(FLAT_ENGINE_WIRES) wires), banks $(FLAT_BANK_NETLIST)"
 	@status=0; \
 	$(foreach corner,$(FLAT_CORNERS),\
