@@ -111,11 +111,19 @@ $(BUILD)/%/place.png: $(BUILD)/%/5_place.odb flow/picture.tcl
 	@echo "flow: $* picture"
 	@$(call flow_log,$*,LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/$*/5_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(if $(filter rob_bank,$*),0.2,0.5) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl,picture)
 
+# Pictures of the final layouts for the documents, committed as doc/LEVEL_layout.png
+$(BUILD)/%/final.png: $(BUILD)/%/9_final.odb flow/picture.tcl
+	@echo "flow: $* final picture"
+	@$(call flow_log,$*,LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/$*/9_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(if $(filter rob_bank,$*),0.2,0.5) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl,final_picture)
+doc-pictures: $(FLOW_BANK)/final.png $(FLOW_ENGINE)/final.png
+	cp $(FLOW_BANK)/final.png doc/bank_layout.png
+	cp $(FLOW_ENGINE)/final.png doc/engine_layout.png
+
 .SECONDARY: $(FLOW_BANK)/views/rob_bank_ss.sha $(FLOW_BANK)/views/rob_bank_ff.sha $(FLOW_BANK)/views/rob_bank_tt.sha $(FLOW_BANK)/final.sha
 
 .PHONY: synth-bank floorplan-bank scan-bank pdn-bank place-bank cts-bank route-bank eco-bank finish-bank \
   gds-bank views-bank \
-  synth-engine floorplan-engine scan-engine pdn-engine place-engine flow picture FORCE
+  synth-engine floorplan-engine scan-engine pdn-engine place-engine flow picture doc-pictures FORCE
 synth-bank: $(FLOW_BANK)/1_synth.v
 floorplan-bank: $(FLOW_BANK)/2_floorplan.odb
 scan-bank: $(FLOW_BANK)/3_scan.odb
