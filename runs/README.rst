@@ -78,4 +78,27 @@ Each row is one layout run that decided something. WNS and TNS are setup slack a
      - see record
      - see record
      - ``r003_engine_route.rst``
-
+   * - 4
+     - d863c82
+     - rob_bank, LANES 8
+     - GDS
+     - +13.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 36,922
+     - 6,954
+     - ``r004_closure.rst``
+   * - 4
+     - d863c82
+     - rob_engine
+     - ECO on the routed database
+     - -14.4
+     - -98
+     - +7.9
+     - 0
+     - 0
+     - 59,814
+     - 8,016
+     - ``r004_closure.rst``
