@@ -3,6 +3,8 @@ Runs
 
 Each row is one layout run that decided something. WNS and TNS are setup slack at SS with 5% OCV, 10% on the SRAM view and 19 ps uncertainty, read in a fresh session from the saved database. Hold is at FF once a clock tree exists. Overflow is global-route overflow, DRC the router's violation count. Area is standard-cell area (macros apart). A record of each run is in the file named in the last column.
 
+The RTL has been frozen since commit ``9aee572``, and runs 2 to 4 were built from it.
+
 .. list-table::
    :header-rows: 1
 
