@@ -31,7 +31,7 @@ load_ff = 5
 # The chip's clock tree drives each clock pin from a leaf buffer, as strong as BUFx8 at least.
 [[timing.port]]
 name = "clk_*"
-modes = ["func"]
+modes = ["func", "shift"]
 driver = "BUFx8_ASAP7_75t_R"
 load_ff = 5
 
