@@ -118,4 +118,37 @@ A clock gate stands at the top of its branch, about 170 ps ahead of the register
 
 The engine has 59,814 cells as placed, of which 14,137 are hold buffers. 1,280 input ports carry a chain of them, because the 0 ps minimum input budget counts from a register clocked about 500 ps behind the clock port, and the 5% derates then leave about 40 ps of hold to make up at FF.
 
-Not run here: flat timing on these builds and the engine's whole sign-off, which the next record gives where they finished.
+A scripted ECO step was tried on build e that puts delay buffers on the clock pins of input-fed clock gates and registers that the tree clocks more than 20 ps ahead of the mean. Five buffers, one on each ingress port gate and on the retransmit output gate, took the engine to -0.6 ps at SS after the repair rounds, and flat timing to -2.7 ps. They also moved the registers behind those gates later, to 54.7 ps (ingress) and 48.6 ps (retransmit) from the mean at SS, against 35.1 ps and 27.1 ps before and the 30 ps that the specification allows. The step trades one requirement for another, so it was not kept.
+
+Flat timing and sign-off
+------------------------
+
+``make flat-timing`` on build e:
+
+::
+
+   flat: setup WNS -8.2 ps, TNS -36.7 ps        (slow corner)
+   flat: hold WNS 25.2 ps, TNS 0.0 ps
+   flat: bank means spread 46.2 ps, furthest -28.7 ps from the engine's
+   flat: setup WNS 120.0 ps, TNS 0.0 ps         (fast corner)
+   flat: hold WNS 5.2 ps, TNS 0.0 ps
+   ingress    clk_core    1321    -144.0      35.1    -144.0  u_ingress.g_port[3].u_port_gate.u_icg/CLK
+   retransmit clk_core      47     -75.0      27.1     -75.0  u_rtx.u_output_gate.u_icg/CLK
+
+Sign-off's timing group on build e (``signoff run signoff/rob_engine.toml --only timing``, 73 minutes):
+
+::
+
+   FAIL  electrical   10 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst load_slew25840/A 0.3724 ns (at most 0.32)
+         fail port_buffers: 67 ports meet logic with no buffer or pad between: egr_credit, ing_valid[0] ...
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.017915 ns, rtx_ready to u_rtx.read_pointer[1]$_DFF_P_/D; 12 of 24258 endpoints miss
+   FAIL  clocks       11 of 16 items passed
+         fail port_skew/func/SS/clk_core: 0.035061 ns (at most 0.032); 169 of 1660 port registers over
+         fail slew/func/TT: 94.672 ps (at most 60), u_spine.g_half[1].u_return_half.out_data[254]$_DFF_P_/CLK; 1067 of 10599 pins over
+   FAIL  sdc          20 of 21 items passed
+         fail driver/shift: clk_axil, clk_core: driven by BUFx8_ASAP7_75t_R, and the specification has BUFx2_ASAP7_75t_R
+   PASS  parasitics, corners, exceptions, constrained
+
+The ``sdc`` miss came from the configuration, which gave the clock pins their ``BUFx8`` driver in functional mode only, and is fixed. The others are open. Synthesis left these 67 ports, ``ing_valid`` into its clock gate among them, without a port buffer, and the flow adds none, so a port buffer would cost the input-fed gates more time. The clock slew at TT is held to 60 ps by the kit's limit, while the flow aims the tree at 50 ps at SS alone.
