@@ -123,7 +123,7 @@ The die's thermal and process monitor goes into the keep-out of 45 x 45 um on th
 Scan
 ----
 
-Full scan has 40 chains, shifted at 100 MHz with ``scan_en`` and ``test_mode`` high. The scan ports stand with the clocks and resets at the centre of the north edge, on M7. In functional use hold ``scan_en`` and ``test_mode`` at 0 and the scan inputs still. The functional constraints take the scan inputs as constant, so the engine's functional timing view has no arcs on them, and they give the scan outputs 10 ps outside the engine. The flow stitches the chains by location after global placement, and the chain lengths below are those of the flow's chain reports at 8 lanes.
+Full scan has 40 chains, shifted at 100 MHz with ``scan_en`` and ``test_mode`` high. The scan ports stand with the clocks and resets at the centre of the north edge, on M7. In functional use hold ``scan_en`` and ``test_mode`` at 0 and the scan inputs still. The functional constraints take the scan inputs as constant, so the engine's functional timing view has no arcs on them, and they give the scan outputs 10 ps outside the engine. The flow stitches the chains by location after global placement, keeping the flip-flops of each clock gate together, and the chain lengths below are those of the flow's chain reports at 8 lanes.
 
 .. list-table::
    :header-rows: 1
