@@ -5,6 +5,8 @@ Each row is one layout run that decided something. WNS and TNS are setup slack a
 
 The RTL has been frozen since commit ``9aee572``, and runs 2 to 4 were built from it.
 
+``signoff.csv`` holds the main figures of each level's last whole sign-off run, written by ``signoff run ... --record``; sign-off's ``record`` check holds later runs to them.
+
 .. list-table::
    :header-rows: 1
 

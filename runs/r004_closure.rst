@@ -120,6 +120,25 @@ The engine has 59,814 cells as placed, of which 14,137 are hold buffers. 1,280 i
 
 A scripted ECO step was tried on build e that puts delay buffers on the clock pins of input-fed clock gates and registers that the tree clocks more than 20 ps ahead of the mean. Five buffers, one on each ingress port gate and on the retransmit output gate, took the engine to -0.6 ps at SS after the repair rounds, and flat timing to -2.7 ps. They also moved the registers behind those gates later, to 54.7 ps (ingress) and 48.6 ps (retransmit) from the mean at SS, against 35.1 ps and 27.1 ps before and the 30 ps that the specification allows. The step trades one requirement for another, so it was not kept.
 
+Bank sign-off
+-------------
+
+The bank's whole sign-off run on this build (``signoff run signoff/rob_bank.toml --record``, 36 minutes) passed:
+
+::
+
+   PASS  slack        36 of 36 items passed       setup +16.8 ps, hold +8.8 ps
+   PASS  clocks       10 of 10 items passed       port registers within 17.2 ps of the mean at SS
+   PASS  ir           2 of 2 items passed         VDD 0.88%, VSS 0.94% (at most 1)
+   PASS  power        3 of 3 items passed         56.47 mW on test=workload at TT
+   PASS  gatesim      22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS rob_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+An earlier whole run on the same layout had failed ``structure``, because the bank reads ``test_mode`` nowhere (now listed under ``[[allow]]``), and ``gatesim``, because the engine's assertions fired before the first reset had reached the units (review item 28). The figures of the passing run are in ``runs/signoff.csv``, which ``--record`` writes.
+
 Flat timing and sign-off
 ------------------------
 
