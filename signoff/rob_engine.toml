@@ -71,3 +71,27 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into chains after floorplan and global placement"
+
+# The AXI4-Lite registers are word-aligned, take no protection and hold at most 28 bits, so the
+# address's byte bits, both protection fields and the top four data bits are read nowhere.
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_arprot",
+  "s_axil_awprot", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"
+]
+reason = "AXI4-Lite registers are word-aligned, ignore the protection fields and hold at most 28 bits"
+
+# The interface reserves the top eight bits of the egress descriptor and the low 25 bits of the
+# retransmit request, which are driven with 0.
+[[allow]]
+what = "constant_output"
+names = [
+  "egr_desc[32]", "egr_desc[33]", "egr_desc[34]", "egr_desc[35]", "egr_desc[36]", "egr_desc[37]",
+  "egr_desc[38]", "egr_desc[39]", "rtx_data[0]", "rtx_data[1]", "rtx_data[2]", "rtx_data[3]",
+  "rtx_data[4]", "rtx_data[5]", "rtx_data[6]", "rtx_data[7]", "rtx_data[8]", "rtx_data[9]",
+  "rtx_data[10]", "rtx_data[11]", "rtx_data[12]", "rtx_data[13]", "rtx_data[14]", "rtx_data[15]",
+  "rtx_data[16]", "rtx_data[17]", "rtx_data[18]", "rtx_data[19]", "rtx_data[20]", "rtx_data[21]",
+  "rtx_data[22]", "rtx_data[23]", "rtx_data[24]"
+]
+reason = "reserved bits of the egress descriptor and the retransmit request, 0 as the interface specifies"
