@@ -120,6 +120,8 @@ The engine has 59,814 cells as placed, of which 14,137 are hold buffers. 1,280 i
 
 A scripted ECO step was tried on build e that puts delay buffers on the clock pins of input-fed clock gates and registers that the tree clocks more than 20 ps ahead of the mean. Five buffers, one on each ingress port gate and on the retransmit output gate, took the engine to -0.6 ps at SS after the repair rounds, and flat timing to -2.7 ps. They also moved the registers behind those gates later, to 54.7 ps (ingress) and 48.6 ps (retransmit) from the mean at SS, against 35.1 ps and 27.1 ps before and the 30 ps that the specification allows. The step trades one requirement for another, so it was not kept.
 
+Two options of the tree builder were also tried on build e and left the tree exactly as it was: copying clock gates, with the gates' do-not-touch lifted, and letting the tree wait for late inputs (automatic, and 60 ps).
+
 Bank sign-off
 -------------
 
