@@ -2,6 +2,10 @@
 include = ["signoff/rob_engine.limits.toml", "signoff/rob_engine_bumps.toml"]
 design = "design.json"
 
+# clk_axil is clk_core divided by two in the chip's clock controller, with rising edges aligned,
+# and the two are timed as one synchronous pair.
+related_clocks = [["clk_core", "clk_axil"]]
+
 # Timing views of the bank, one for each corner
 [vars]
 bank_views = "build/rob_bank/views"
