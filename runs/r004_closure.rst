@@ -173,3 +173,20 @@ Sign-off's timing group on build e (``signoff run signoff/rob_engine.toml --only
    PASS  parasitics, corners, exceptions, constrained
 
 The ``sdc`` miss came from the configuration, which gave the clock pins their ``BUFx8`` driver in functional mode only, and is fixed. The others are open. Synthesis left these 67 ports, ``ing_valid`` into its clock gate among them, without a port buffer, and the flow adds none, so a port buffer would cost the input-fed gates more time. The clock slew at TT is held to 60 ps by the kit's limit, while the flow aims the tree at 50 ps at SS alone.
+
+Engine sign-off
+---------------
+
+A whole run of the engine on build e was started after the bank's passing run, so that ``levels`` could find it. Its DRC cuts the merged GDS into 810 windows, and with 49 of them done the run was stopped and started again without DRC (``signoff run signoff/rob_engine.toml --record --only`` every check but ``drc``), so that the other checks could finish within the session:
+
+::
+
+   PASS  lock, size, structure, design, equiv, rtl, coverage, bench, gatesim, lvs, mutants, grid, macros,
+         parasitics, corners, power
+   FAIL  crossings    2 of 3 items passed      316 crossings between clk_axil and clk_core with no entry
+   FAIL  placement    3 of 4 items passed      check_placement: region placement (3594): hold17074 ...
+   OPEN  electrical   10 of 13 items passed    as in the timing group above
+   OPEN  slack        35 of 36 items passed    setup/func/SS -17.9 ps, 12 of 24258 endpoints
+
+``crossings`` failed because the configuration did not declare the two clocks related. It now does, and a run of that check alone passes (``--only crossings``, 3 of 3). ``placement`` failed on the unit regions, which the finish stage now drops before fill; that change leaves the geometry as it was, and sign-off has not checked the rebuilt layout yet. The run's remaining checks (``ir``, ``routing``, the timing group's ``clocks``, ``sdc``, ``constrained`` and ``exceptions``, ``levels`` and ``record``) had not finished when this record was written. The timing group's own run above gives ``clocks`` and ``sdc`` on the same layout.
+
