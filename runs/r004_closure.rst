@@ -182,11 +182,12 @@ A whole run of the engine on build e was started after the bank's passing run, s
 ::
 
    PASS  lock, size, structure, design, equiv, rtl, coverage, bench, gatesim, lvs, mutants, grid, macros,
-         parasitics, corners, power
+         parasitics, corners, power, exceptions, constrained, sdc
+   OPEN  clocks       11 of 16 items passed    as in the timing group above
    FAIL  crossings    2 of 3 items passed      316 crossings between clk_axil and clk_core with no entry
    FAIL  placement    3 of 4 items passed      check_placement: region placement (3594): hold17074 ...
    OPEN  electrical   10 of 13 items passed    as in the timing group above
    OPEN  slack        35 of 36 items passed    setup/func/SS -17.9 ps, 12 of 24258 endpoints
 
-``crossings`` failed because the configuration did not declare the two clocks related. It now does, and a run of that check alone passes (``--only crossings``, 3 of 3). ``placement`` failed on the unit regions, which the finish stage now drops before fill; that change leaves the geometry as it was, and sign-off has not checked the rebuilt layout yet. The run's remaining checks (``ir``, ``routing``, the timing group's ``clocks``, ``sdc``, ``constrained`` and ``exceptions``, ``levels`` and ``record``) had not finished when this record was written. The timing group's own run above gives ``clocks`` and ``sdc`` on the same layout.
+``crossings`` failed because the configuration did not declare the two clocks related. It now does, and a run of that check alone passes (``--only crossings``, 3 of 3). ``placement`` failed on the unit regions, which the finish stage now drops before fill; that change leaves the geometry as it was, and sign-off has not checked the rebuilt layout yet. The run's remaining checks (``ir``, ``routing``, ``levels`` and ``record``) had not finished when this record was written, so the engine's IR drop is not measured.
 
