@@ -21,3 +21,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.019]
+
+# Outline at 63% utilization of what the routed bank holds (64.3% of 175.68 x 161.98 um in run 4),
+# with the core height rounded up to 2.16 um: 180.00 x 170.64 um
+[[goal]]
+figure = "die_area_um2"
+max = 30720

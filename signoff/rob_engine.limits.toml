@@ -65,3 +65,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_ingress_rate_pct"
 min = 99.0
+
+# Outline that follows from banks of 180.00 x 170.64 um, the 112.32 um spine and a 2:1 aspect ratio:
+# 915.84 x 457.92 um
+[[goal]]
+figure = "die_area_um2"
+max = 419400
