@@ -44,7 +44,8 @@ module rob_alloc
   logic [BANKS-1:0]        last_over   [2];
 
   // matching state
-  logic [BANKS-1:0]        bank_mask  [PORTS];
+  logic [BANKS-1:0]        bank_mask  [1:PORTS-1];
+  logic [BANKS-1:0]        port_mask  [PORTS];
   logic [BANKS-1:0]        early_pick [2];
   logic [BANKS-1:0]        slot_grant [PORTS];
   logic [BANKS-1:0]        grant_q    [PORTS];
@@ -74,6 +75,16 @@ module rob_alloc
     for (int b = 0; b < BANKS; b++) begin
       result[b] = pool[b] & ~seen;
       seen = seen | pool[b];
+    end
+    return result;
+  endfunction
+
+  // banks above a one-hot bank
+  function automatic logic [BANKS-1:0] above(input logic [BANKS-1:0] onehot);
+    logic [BANKS-1:0] result;
+    result[0] = 1'b0;
+    for (int b = 1; b < BANKS; b++) begin
+      result[b] = result[b-1] | onehot[b-1];
     end
     return result;
   endfunction
@@ -163,7 +174,7 @@ module rob_alloc
 
   // match slots 0 and 1 of this matching
   always_comb begin
-    pick[0] = round_robin(eligible[0], bank_mask[0]);
+    pick[0] = round_robin(eligible[0], port_mask[0]);
     pick[1] = round_robin(eligible[1] & ~pick[0], bank_mask[1]);
   end
 
@@ -223,17 +234,34 @@ module rob_alloc
     end
   end
 
-  // Turn bank priority every cycle, each slot two banks apart, so that
+  // Turn bank priority of slots 1 to 3 every cycle, each slot two banks apart, so that
   // first choices of the slots rarely meet.
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
-      for (int s = 0; s < PORTS; s++) begin
+      for (int s = 1; s < PORTS; s++) begin
         bank_mask[s] <= BANKS'('1) << (2 * s);
       end
     end else begin
-      for (int s = 0; s < PORTS; s++) begin
+      for (int s = 1; s < PORTS; s++) begin
         bank_mask[s] <= bank_mask[s][BANKS-2] ? (bank_mask[s] << 1) : '1;
       end
+    end
+  end
+
+  // Give slot 0 the bank priority of its own port, moved one bank past each bank that the port
+  // takes in slot 0. Slot 0 picks first, so a requesting pair is reached within eight turns of its
+  // port. The priorities turn with the port order and take the grant from early_pick a cycle
+  // later, to keep them off the path to the grant register.
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      for (int s = 0; s < PORTS; s++) begin
+        port_mask[s] <= BANKS'('1) << (2 * s);
+      end
+    end else begin
+      port_mask[0] <= port_mask[1];
+      port_mask[1] <= port_mask[2];
+      port_mask[2] <= (early_pick[0] != '0) ? above(early_pick[0]) : port_mask[3];
+      port_mask[3] <= port_mask[0];
     end
   end
 
