@@ -80,7 +80,8 @@
       "+test=axil_reset",
       "+test=reset_handshake",
       "+test=config",
-      "+test=rtx_backpressure"
+      "+test=rtx_backpressure",
+      "+test=credit_wait"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3,7 +3,7 @@
 BENCH_DIR := $(BUILD)/tb
 BENCH_TOP := rob_engine_tb
 BENCH_FILES := tb/bench.f
-BENCH_TESTS := workload n8 onebank loss edges fp core_reset axil_reset reset_handshake config rtx_backpressure
+BENCH_TESTS := workload n8 onebank loss edges fp core_reset axil_reset reset_handshake config rtx_backpressure credit_wait
 BENCH_PERIOD_NS ?= 0.64
 BENCH_JOBS ?= 2
 

@@ -19,6 +19,8 @@ BEATS = 16
 ELEMENTS = 16
 TICK_CYCLES = 16
 CANONICAL_NAN = 0x7FC0
+PORTS = 4
+CREDIT_WAIT_LIMIT = 37
 
 
 # BF16 and FP32 conversion
@@ -251,6 +253,44 @@ class Engine:
                 reports.append(HoleReport(sequence, bank_of(sequence), self.missing(sequence)))
         self.hole_reports += len(reports)
         return reports
+
+
+# Ingress credit waits
+
+
+class CreditWaits:
+    """Pin-level credit wait rule: one call per cycle with ing_req counts and ing_credit bits."""
+
+    def __init__(self, limit=CREDIT_WAIT_LIMIT):
+        self.limit = limit
+        self.cycle = 0
+        self.start = {}
+        self.longest = 0
+        self.late = []
+
+    def step(self, counts, credits, link_up=True):
+        """counts[port][bank] and credits[port][bank] of one cycle. Returns pairs that just went over."""
+        over = []
+        for port in range(PORTS):
+            for bank in range(BANKS):
+                pair = (port, bank)
+                if not link_up:
+                    self.start.pop(pair, None)
+                    continue
+                if counts[port][bank] > 0 and pair not in self.start:
+                    self.start[pair] = self.cycle
+                if pair not in self.start:
+                    continue
+                waited = self.cycle - self.start[pair]
+                if credits[port][bank] or waited > self.limit:
+                    self.longest = max(self.longest, waited)
+                if waited == self.limit + 1:
+                    over.append(pair)
+                if credits[port][bank] or counts[port][bank] == 0:
+                    del self.start[pair]
+        self.late.extend(over)
+        self.cycle += 1
+        return over
 
 
 # Reduction vectors for the testbench

@@ -365,3 +365,61 @@ def test_counters():
     engine.send()
     assert engine.results == 1
     assert engine.drop_bank == 1
+
+
+# Ingress credit waits
+
+def idle_pairs():
+    return [[0] * model.BANKS for _ in range(model.PORTS)]
+
+
+def credit_trace(waits, count, credit_cycles, cycles, port=0, bank=2):
+    for cycle in range(cycles):
+        counts = idle_pairs()
+        credits = idle_pairs()
+        counts[port][bank] = count
+        credits[port][bank] = int(cycle in credit_cycles)
+        waits.step(counts, credits)
+
+
+def test_credit_at_limit_passes():
+    waits = model.CreditWaits()
+    credit_trace(waits, 7, {model.CREDIT_WAIT_LIMIT}, model.CREDIT_WAIT_LIMIT + 10)
+    assert waits.late == []
+
+
+def test_credit_after_limit_is_late():
+    waits = model.CreditWaits()
+    credit_trace(waits, 7, {model.CREDIT_WAIT_LIMIT + 1}, model.CREDIT_WAIT_LIMIT + 10)
+    assert waits.late == [(0, 2)]
+    assert waits.longest == model.CREDIT_WAIT_LIMIT + 1
+
+
+def test_starved_pair_is_late_once():
+    waits = model.CreditWaits()
+    credit_trace(waits, 7, set(), 200, port=3, bank=5)
+    assert waits.late == [(3, 5)]
+
+
+def test_wait_restarts_after_each_credit():
+    waits = model.CreditWaits()
+    credit_trace(waits, 7, set(range(0, 400, model.CREDIT_WAIT_LIMIT)), 400)
+    assert waits.late == []
+    assert waits.longest == model.CREDIT_WAIT_LIMIT - 1
+
+
+def test_idle_pair_and_link_drop_do_not_wait():
+    waits = model.CreditWaits()
+    credit_trace(waits, 0, set(), 100)
+    counts = idle_pairs()
+    counts[1][1] = 3
+    for cycle in range(100):
+        waits.step(counts, idle_pairs(), link_up=cycle % 20 != 0)
+    assert waits.late == []
+
+
+def test_credit_wait_limit_matches_bench():
+    path = os.path.join(REPOSITORY, "tb", "rob_tb_reference.sv")
+    with open(path) as handle:
+        text = handle.read()
+    assert "localparam int CREDIT_WAIT_LIMIT = %d;" % model.CREDIT_WAIT_LIMIT in text

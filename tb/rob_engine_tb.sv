@@ -4,6 +4,7 @@
 module rob_engine_tb;
   import rob_pkg::*;
   import rob_tb_common::*;
+  import rob_tb_reference::CREDIT_WAIT_LIMIT;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -646,6 +647,74 @@ module rob_engine_tb;
       fail("request counts never all at 7 in the fairness probe");
     end
     wait_results(seq_add(first, count), 4000);
+  endtask
+
+  // Push packets of consecutive sequences, contributor c of each sequence on the port that place picks
+  task automatic push_placed(input int unsigned first, input int count, input int place [BANKS][PORTS]);
+    for (int i = 0; i < count; i++) begin
+      for (int c = 0; c < PORTS; c++) begin
+        sender.push_packet(place[seq_add(first, i) % BANKS][c], seq_add(first, i), c, current_salt, data_mode, 0);
+      end
+    end
+  endtask
+
+  // Run one traffic pattern to its last result under the credit wait check
+  task automatic credit_wait_phase(input string name, input int unsigned first, input int count,
+                                   input int place [BANKS][PORTS]);
+    longint started;
+    started = scoreboard.cycle;
+    push_placed(first, count, place);
+    wait_sender_empty(4000);
+    wait_results(seq_add(first, count), 4000);
+    $display("[%s] cycle %0d: %s done in %0d cycles, longest credit wait so far %0d", test_name, scoreboard.cycle, name,
+             scoreboard.cycle - started, sender.wait_max);
+  endtask
+
+  // Check the credit wait bound on the patterns that starved pairs, and on a bank that three ports crowd
+  task automatic run_credit_wait();
+    int unsigned base;
+    int unsigned first;
+    int          place [BANKS][PORTS];
+    base = 32'h0030_0000;
+    first = base;
+    start_engine(4, base, 1024);
+    sender.start_wait_check();
+
+    // every count at 7: each port carries its own contributor of every sequence
+    for (int b = 0; b < BANKS; b++) begin
+      for (int c = 0; c < PORTS; c++) begin
+        place[b][c] = c;
+      end
+    end
+    credit_wait_phase("every count at 7", first, 3 * BANKS, place);
+    first = seq_add(first, 3 * BANKS);
+
+    // only the pairs that the time-driven priority never reached: banks p+2 and p+6 on port p
+    for (int b = 0; b < BANKS; b++) begin
+      for (int c = 0; c < PORTS; c++) begin
+        place[b][c] = (b + 2) % PORTS;
+      end
+    end
+    credit_wait_phase("starved pairs alone", first, 4 * BANKS, place);
+    first = seq_add(first, 4 * BANKS);
+
+    // Port 0 requests every bank, and ports 1 to 3 crowd bank 2 alone, so port 0 can take bank 2 only
+    // in its own slot-0 turns, after its bank priority has stepped past every other bank.
+    for (int b = 0; b < BANKS; b++) begin
+      for (int c = 0; c < PORTS; c++) begin
+        place[b][c] = (b == 2) ? c : 0;
+      end
+    end
+    credit_wait_phase("crowded bank", first, 3 * BANKS, place);
+
+    sender.stop_wait_check();
+    $display("FIGURE credit_wait_max %0d", sender.wait_max);
+    $display("[%s] %0d credits checked, longest wait %0d cycles against %0d, %0d pairs over", test_name,
+             sender.wait_credits, sender.wait_max, CREDIT_WAIT_LIMIT, sender.wait_violations);
+    if (sender.wait_credits == 0) begin
+      fail("no credit reached the wait check");
+    end
+    check_counters();
   endtask
 
   // Four ports feeding one bank: the result latency at two group sizes gives the drain rate
@@ -1963,6 +2032,7 @@ module rob_engine_tb;
     rst_axil_n = 1'b1;
     repeat (4) @(posedge clk_core);
     sender.armed = 1'b1;
+    sender.start_wait_check();
     $display("[%s] cycle %0d: out of reset, clock period %0.3f ns", test_name, scoreboard.cycle, period_ns);
 
     case (test_name)
@@ -1977,6 +2047,7 @@ module rob_engine_tb;
       "reset_handshake":  run_reset_handshake();
       "config":           run_config();
       "rtx_backpressure": run_rtx_backpressure();
+      "credit_wait":      run_credit_wait();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 

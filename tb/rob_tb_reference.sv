@@ -1,5 +1,8 @@
-// Reference reduction in integer arithmetic
+// Bench reference model
 package rob_tb_reference;
+
+  // longest wait of a requesting pair for its credit, in cycles
+  localparam int CREDIT_WAIT_LIMIT = 37;
 
   localparam logic [31:0] FP32_QUIET_NAN = 32'h7FC0_0000;
   localparam logic [15:0] BF16_QUIET_NAN = 16'h7FC0;
@@ -11,6 +14,8 @@ package rob_tb_reference;
   function automatic bit fp32_is_nan(input logic [31:0] value);
     return (value[30:23] == 8'hFF) && (value[22:0] != 23'd0);
   endfunction
+
+  // reduction in integer arithmetic
 
   // IEEE 754 binary32 addition, round to nearest even, subnormals kept
   function automatic logic [31:0] fp32_add(input logic [31:0] a, input logic [31:0] b);

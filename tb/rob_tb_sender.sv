@@ -2,6 +2,7 @@
 module rob_tb_sender
   import rob_pkg::*;
   import rob_tb_common::*;
+  import rob_tb_reference::CREDIT_WAIT_LIMIT;
 (
   input  logic                                clk_core,
   input  logic [PORTS*BANKS-1:0]              ing_credit,
@@ -49,6 +50,14 @@ module rob_tb_sender
   int     probe_starved;
   bit     probe_credited [PORTS][BANKS];
 
+  // credit wait check: cycle in which each pair's count last rose above zero, or -1
+  bit     wait_check_on;
+  longint wait_start [PORTS][BANKS];
+  bit     wait_reported [PORTS][BANKS];
+  longint wait_max;
+  int     wait_violations;
+  longint wait_credits;
+
   initial begin
     ing_valid = '0;
     ing_data = '0;
@@ -68,6 +77,7 @@ module rob_tb_sender
     probe_saturated = 1'b0;
     probe_cycles = 0;
     probe_wait_max = 0;
+    wait_check_on = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       captured_valid[p] = 1'b0;
       captured_injected[p] = 1'b0;
@@ -218,6 +228,72 @@ module rob_tb_sender
     probe_saturated = saturated;
   endfunction
 
+  function automatic void start_wait_check();
+    wait_check_on = 1'b1;
+    wait_max = 0;
+    wait_violations = 0;
+    wait_credits = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        wait_start[p][b] = -1;
+        wait_reported[p][b] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void stop_wait_check();
+    wait_check_on = 1'b0;
+  endfunction
+
+  // Check every pair's wait for a credit against the bound, at the pins
+  // A count in cycle t already excludes every credit before t, so a nonzero count is owed a credit.
+  function automatic void follow_waits(input bit link);
+    bit     credited;
+    bit     requesting;
+    longint waited;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        credited = (ing_credit[p*BANKS + b] === 1'b1);
+        requesting = (ing_req[(p*BANKS + b)*REQUEST_BITS +: REQUEST_BITS] != '0);
+
+        // forget waits across a link drop
+        if (!link) begin
+          wait_start[p][b] = -1;
+          continue;
+        end
+        if (requesting && wait_start[p][b] < 0) begin
+          wait_start[p][b] = cycle;
+          wait_reported[p][b] = 1'b0;
+        end
+        if (wait_start[p][b] < 0) begin
+          continue;
+        end
+
+        // close the wait at a credit, or when the count falls to zero without one
+        waited = cycle - wait_start[p][b];
+        if (credited || waited > CREDIT_WAIT_LIMIT) begin
+          if (waited > wait_max) begin
+            wait_max = waited;
+          end
+        end
+        if (waited > CREDIT_WAIT_LIMIT && !wait_reported[p][b]) begin
+          wait_violations++;
+          wait_reported[p][b] = 1'b1;
+          $error("cycle %0d: port %0d bank %0d has waited %0d cycles for a credit, bound %0d", cycle, p, b, waited,
+                 CREDIT_WAIT_LIMIT);
+          bench_error("sender", $sformatf("cycle %0d: credit wait of port %0d bank %0d over %0d cycles", cycle, p, b,
+                                          CREDIT_WAIT_LIMIT));
+        end
+        if (credited) begin
+          wait_credits++;
+          wait_start[p][b] = -1;
+        end else if (!requesting) begin
+          wait_start[p][b] = -1;
+        end
+      end
+    end
+  endfunction
+
   // Head of any non-empty queue of a port, for beats that must be dropped
   function automatic bit pick_victim(input int port, input int avoid_bank, output beat_t item);
     for (int i = 1; i <= BANKS; i++) begin
@@ -245,6 +321,9 @@ module rob_tb_sender
     cycle++;
     if (probe_on) begin
       follow_probe();
+    end
+    if (wait_check_on) begin
+      follow_waits(link);
     end
     valid_next = '0;
     data_next = '0;
