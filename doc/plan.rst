@@ -96,7 +96,7 @@ The ``fakeram_256x128`` Liberty is a typical-only view (218 ps clock to output, 
 Ingress and crossbar
 --------------------
 
-The ingress credits are issued per bank and bound to one cycle. Each port reports on ``ing_req`` how many beats it holds for each bank beyond the credits it has received. The interface defines the cycle in which a credit leaves that count, and the allocator subtracts exactly the credits that the report cannot show yet. In every cycle it issues at most one credit per port and at most one per bank, round robin, and the port presents the beat exactly two cycles after the credit. No two beats therefore target one bank in one cycle, the crossbar holds no buffers and every accepted beat takes the same pipeline. The allocator and the credit check sit at the west end of the spine, beside the ingress port registers whose request, credit and beat registers they use.
+The ingress credits are issued per bank and bound to one cycle. Each port reports on ``ing_req`` how many beats it holds for each bank beyond the credits it has received. The interface defines the cycle in which a credit leaves that count, and the allocator subtracts exactly the credits that the report cannot show yet. In every cycle it issues at most one credit per port and at most one per bank, round robin. The port whose turn has the first choice moves its own bank priority past each bank it takes, which bounds every pair's wait as the interface states. The port presents the beat exactly two cycles after the credit. No two beats therefore target one bank in one cycle, the crossbar holds no buffers and every accepted beat takes the same pipeline. The allocator and the credit check sit at the west end of the spine, beside the ingress port registers whose request, credit and beat registers they use.
 
 The crossbar is spread along the spine, so that only one copy of the ingress bus (4 x 297 wires) passes any cut. The banks stand in four columns of two, a north bank over a south bank (B0 over B4, B1 over B5, and so on). The two west columns steer the passing bus into a stage register of each bank beside the column, and that register loads the bank's crossbar output register next to its write pins. For the two east columns, one repeater registers the whole bus ahead of column 2, and each east bank steers the repeated bus into its output register, beside its pins in column 2 and at the spine centre in column 3. The select of each bank travels with the bus one cycle ahead of the beat, and each slice keeps four copies of its select register, because one register cannot drive all 296 multiplexer inputs within the cycle. The sequence tracker that keeps ``SEEN_SEQ`` sits at the spine centre and reads the repeated descriptors.
 
