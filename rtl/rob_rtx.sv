@@ -45,11 +45,8 @@ module rob_rtx
   logic [POINTER_BITS:0]          read_pointer;
   logic                           write_now;
   logic                           head_valid;
-  logic [POINTER_BITS:0]          pointer_taken;
-  logic [POINTER_BITS:0]          pointer_waiting;
-  logic                           load_waiting;
-  logic                           advance_waiting;
-  logic                           advance_taken;
+  logic                           load_now;
+  logic                           shown_before;
   logic [REPORT_BITS-1:0]         head;
   logic                           reset_n;
 
@@ -85,8 +82,7 @@ module rob_rtx
   assign write_now = flight_valid[ROUND_TRIP] & hole_valid;
   assign release_now = flight_valid[ROUND_TRIP] & ~hole_valid;
 
-  // A popped entry frees its reservation a cycle late, to keep the
-  // counter off the rtx_ready path.
+  // free a popped entry's reservation a cycle late
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
       reserved <= '0;
@@ -123,36 +119,33 @@ module rob_rtx
   end
 
   // read the queue head into the output register
-  // rtx_ready arrives late in the cycle, so in every register that it steers it is the last select,
-  // between two values that the registers have already settled: one for a request taken in this
-  // cycle, one for a request still waiting or none shown.
+  // The request register loads only while rtx_valid is low, so that rtx_ready meets rtx_valid alone.
+  // Its 350 ps input budget leaves too narrow a window to time a pin into some 40 registers, and
+  // the cost is one cycle with rtx_valid low after every transfer.
   assign head_valid = write_pointer != read_pointer;
   assign head = entry[read_pointer[POINTER_BITS-1:0]];
-  assign load_waiting = ~rtx_valid & head_valid;
-  assign pointer_taken = read_pointer + (POINTER_BITS+1)'(head_valid);
-  assign pointer_waiting = read_pointer + (POINTER_BITS+1)'(load_waiting);
-  assign advance_waiting = load_waiting | ~reset_n;
-  assign advance_taken = head_valid | ~reset_n;
+  assign load_now = ~rtx_valid & head_valid;
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
       read_pointer <= '0;
       popped <= 1'b0;
       rtx_valid <= 1'b0;
-      hole_sent <= 1'b0;
+      shown_before <= 1'b0;
     end else begin
-      read_pointer <= rtx_ready ? pointer_taken : pointer_waiting;
-      popped <= rtx_ready ? head_valid : load_waiting;
-      rtx_valid <= rtx_ready ? head_valid : (rtx_valid | head_valid);
-      hole_sent <= rtx_ready & rtx_valid;
+      read_pointer <= read_pointer + (POINTER_BITS+1)'(load_now);
+      popped <= load_now;
+      rtx_valid <= rtx_valid ? ~rtx_ready : head_valid;
+      shown_before <= rtx_valid;
     end
   end
 
-  // The request register loads through multiplexers, not behind a clock gate: a gate stands well
-  // ahead of its registers in the clock tree, and rtx_ready comes too late for its setup there.
+  // count a transfer from the fall of rtx_valid, which only a transfer or the reset causes
+  assign hole_sent = shown_before & ~rtx_valid;
+
   // Only the report's bits are registers; the rest of rtx_data is constant.
   always_ff @(posedge clk_core) begin
-    if (rtx_ready ? advance_taken : advance_waiting) begin
+    if (load_now | ~reset_n) begin
       rtx_data[RTX_BITS-1 -: REPORT_BITS] <= head;
     end
   end
