@@ -1130,7 +1130,7 @@ module rob_engine_tb;
     generate_sequences(first, count, group_size, 1'b1);
     wait_results(tail, 4000);
     reports_before = scoreboard.reports;
-    wait_cycles(2 * (TICK_CYCLES * (scoreboard.timeout + 1) + 64));
+    wait_cycles(2 * (TICK_CYCLES * (scoreboard.timeout + 1) + 128));
     if (scoreboard.reports != reports_before || rtx_valid === 1'b1) begin
       fail($sformatf("%0d retransmit requests after a stream whose last three sequences were lost",
                      scoreboard.reports - reports_before));
@@ -1618,7 +1618,7 @@ module rob_engine_tb;
         latest = due;
       end
     end
-    latest = latest + 64'(TICK_CYCLES * (scoreboard.timeout + 1) + 64 + 200);
+    latest = latest + 64'(TICK_CYCLES * (scoreboard.timeout + 1) + 128 + 200);
     while (scoreboard.cycle < latest) begin
       @(posedge clk_core);
       if (rtx_valid !== 1'b1 && scoreboard.cycle > latest - 100) begin

@@ -118,6 +118,7 @@ module rob_tb_scoreboard
   logic [7:0]  last_missing [int];
   longint      deadline_base [int];
   bit          rtx_waiting;
+  bit          rtx_taken;
   logic [RTX_BITS-1:0] rtx_held;
 
   initial begin
@@ -224,6 +225,7 @@ module rob_tb_scoreboard
     last_missing.delete();
     deadline_base.delete();
     rtx_waiting = 1'b0;
+    rtx_taken = 1'b0;
     rtx_held = '0;
   endfunction
 
@@ -519,7 +521,7 @@ module rob_tb_scoreboard
         if (deadline_base.exists(key) && deadline_base[key] > start) begin
           start = deadline_base[key];
         end
-        if (cycle > start + 64'(TICK_CYCLES * (timeout + 1) + 64)) begin
+        if (cycle > start + 64'(TICK_CYCLES * (timeout + 1) + 128)) begin
           fail($sformatf("sequence %0d incomplete since cycle %0d with no report", sequence_number, start));
           deadline_base[key] = cycle;
         end
@@ -657,10 +659,14 @@ module rob_tb_scoreboard
       if (rtx_waiting && (rtx_valid !== 1'b1 || rtx_data !== rtx_held)) begin
         fail($sformatf("retransmit request %h changed or withdrawn before it was taken", rtx_held));
       end
+      if (rtx_taken && rtx_valid !== 1'b0) begin
+        fail("retransmit request presented in the cycle after a transfer");
+      end
       if (rtx_valid === 1'b1 && rtx_ready === 1'b1) begin
         take_report(rtx_data);
       end
       rtx_waiting = (rtx_valid === 1'b1) && (rtx_ready !== 1'b1);
+      rtx_taken = (rtx_valid === 1'b1) && (rtx_ready === 1'b1);
       rtx_held = rtx_data;
 
       // follow the link-up outputs
