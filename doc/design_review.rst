@@ -147,7 +147,7 @@ The last column names the testbench run or layout run that covers the case. Its 
    * - 27
      - A clock gate stands about 170 ps ahead of its registers in the engine's tree and needs about 70 ps of setup. The ingress port gates take their enable from ``ing_valid`` and the retransmit output gate from ``rtx_ready``, so these enables miss setup at SS by up to 14 ps, and the retransmit read pointer, clocked 47 ps ahead of the mean, misses too.
      - medium
-     - The ingress port registers take the pins in every cycle without a gate, since every reader qualifies them with ``beat_valid`` and at line rate they load in nearly every cycle anyway. The retransmit request register loads through multiplexers, and ``rtx_ready`` is the last select of every register that it steers. Splitting the gates, loading the ingress registers through multiplexers and an enable without the reset had not closed it (run 4, builds f to h). The RTL changed after the freeze for this item.
+     - The ingress port registers take the pins in every cycle without a gate, since every reader qualifies them with ``beat_valid`` and at line rate they load in nearly every cycle anyway. The retransmit request register has no gate and loads only while ``rtx_valid`` is low (item 32). Splitting the gates, loading the ingress registers through multiplexers and an enable without the reset had not closed it (run 4, builds f to h). The RTL changed after the freeze for this item.
      - run 5 (the retransmit paths are the engine's worst, +1.8 ps at SS after the ECO)
    * - 28
      - Gate-level runs of the testbench start from random or all-ones register states. The engine's assertions take their own synchronized reset as their enable, and that register can start at 1 while the banks' outputs hold garbage, so an assertion fired in the first three cycles of every run.
@@ -172,5 +172,5 @@ The last column names the testbench run or layout run that covers the case. Its 
    * - 32
      - The retransmit request register takes ``rtx_ready`` through an input budget of 350 ps and a fanout of 40 registers. With 5% derates on about 450 ps of clock latency, its paths must take between about 120 and 185 ps at SS and no less than the hold requirement at FF. Setup repair and hold repair each stopped at the other's margin, leaving +1.8 ps of setup and +0.8 ps of hold in the engine, and flat timing, whose port budgets count from the mean over both levels' registers, missed by 0.2 ps and 0.9 ps.
      - medium
-     - The ECO tries, at each end under either margin, another size or threshold for each cell that drives only that end, or a buffer before its pin, keeps a change only if it raises the end's smaller slack, and runs again after routing the changes (``flow/balance.tcl``).
-     - run 6, ``make flat-timing``
+     - The request register loads from the queue head only while ``rtx_valid`` is low, and ``rtx_ready`` only clears ``rtx_valid``, so the pin meets one register instead of 46 in the synthesized netlist. Every request is followed by one cycle with ``rtx_valid`` low, which halves the port's peak rate, and the interface's bound on the first report grows from 64 to 128 cycles past the timeout. A full-rate output stage would have to reload its data registers at the edge of each transfer, so ``rtx_ready`` would again steer all of them. The ECO's end balancing (``flow/balance.tcl``) stays for the other narrow ends. The RTL changed after the freeze for this item.
+     - ``rtx_backpressure`` and every testbench run, whose scoreboard fails a request presented in the cycle after a transfer, and a layout run that is still to come

@@ -159,6 +159,8 @@ Timeouts and retransmit requests
 
 ``rtx_valid`` and ``rtx_ready`` follow the valid and ready rule of AXI: a request is transferred at a rising edge where both are high, and once ``rtx_valid`` is high it and ``rtx_data`` stay unchanged until that edge.
 
+After every transfer ``rtx_valid`` is low for at least one cycle, so the port carries at most one request every two cycles. The engine loads its request register only while ``rtx_valid`` is low, and ``rtx_ready`` reaches no register but ``rtx_valid``. Requests are rare, one per expired sequence, and the 8-entry report queue behind the port absorbs a burst.
+
 The engine records ``SEEN_SEQ``, the highest sequence of any beat presented with a matching credit on any port, whether or not the window accepts it. Only a sequence ``q`` that lies ahead of ``SEEN_SEQ`` by less than 2^27 raises it. When the engine is enabled, ``SEEN_SEQ`` starts at ``BASE_SEQ - 1``.
 
 Each sequence in the window has a timer. The timer starts when the sequence is in the window and is at or below ``SEEN_SEQ``, so a sequence that no contributor has reached is never reported. It counts ticks of 16 cycles. When it reaches ``TIMEOUT`` ticks while the sequence is incomplete, the engine queues a hole report and restarts the timer. ``TIMEOUT`` of 0 stops all reports. A report names the sequence, its bank, and in ``missing`` bit ``c`` set for each contributor ``c`` below ``N`` whose slot is incomplete. When the report queue is full, an expired sequence waits and is reported as soon as there is room. The order of reports from different banks is free. A report is a snapshot taken when the timer expires, so a sequence that completes, or is sent, while its report waits is still reported with the contributors that were missing at expiry.
@@ -170,7 +172,7 @@ Note these consequences for the contributors and the injector:
 - A request may name a sequence that egress has already sent. Beats sent again in reply are dropped by the window.
 - Only sequences at or below ``SEEN_SEQ`` are reported. If every beat at and beyond a sequence is lost, as at the end of a stream, no request comes, and the contributors must recover by their own timeout.
 
-The first report of a sequence comes between ``16 * TIMEOUT`` and ``16 * (TIMEOUT + 1) + 64`` cycles after the later of two events: the sequence entering the window, and the first beat at or beyond it being presented with a credit.
+The first report of a sequence comes between ``16 * TIMEOUT`` and ``16 * (TIMEOUT + 1) + 128`` cycles after the later of two events: the sequence entering the window, and the first beat at or beyond it being presented with a credit. The last term allows two cycles at the port for each of the 64 sequences of the window, which can expire at the same tick.
 
 Registers
 ---------
