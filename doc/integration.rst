@@ -114,7 +114,7 @@ Floorplan
      - north, at the centre line, 0.256 um apart outwards from ``clk_core``
      - M7
 
-The build writes no separate pin-order file for the neighbours yet. The order of the ingress pins along the west edge, and of the egress and retransmit pins along the east edge, is that of the engine's abstract and final DEF (see below). Place the ingress port pipelines against the west edge and the replication stage and injector against the east edge, because the engine's port registers sit at those edges and the port budgets assume short wires outside.
+``make handoff`` writes the order of the ingress pins along the west edge, and of the egress and retransmit pins along the east edge, as ``pins_west.csv`` and ``pins_east.csv`` (see Hand-off views). The order is that of the engine's abstract and final DEF. Place the ingress port pipelines against the west edge and the replication stage and injector against the east edge, because the engine's port registers sit at those edges and the port budgets assume short wires outside.
 
 The engine routes signals up to M7. M8 and M9 carry power only, and the engine expects one VDD and one VSS bump of 16 um in every 50 x 50 um square on M9, centred on the VSS straps at x = 12.5 + 50i um and the VDD straps at x = 37.5 + 50i um and at the middle height of each square. Under each bump lie three M9 straps of its net, the outer two at its edges, and the bump is taken to feed all three. Its static IR drop from the bumps to its cells is at most 3% per rail, of which the engine level takes 2% and each bank 1%.
 
@@ -146,46 +146,204 @@ ASAP7 scan flip-flops have an inverting output, so a chain may invert the data t
 Hand-off views
 --------------
 
-The build writes the views below from a clean checkout, and none of the built files is committed. Each file comes from the make target beside it, which builds what it needs first. ``make signoff`` builds all of them except the engine's abstract, timing models and view-session SPEF files, which only ``make views-engine`` writes. The constraints are committed source.
+``make handoff`` builds every view of both levels from a clean checkout and writes them to ``build/handoff``. ``MANIFEST.csv`` in the same folder lists each file with its size in bytes, its SHA-256 and the commit it was built from (``git rev-parse HEAD``, with ``-dirty`` when the worktree had changes). None of the built files is committed. The views load and time with the ASAP7 platform alone, and none of them sources another file.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-     - Target
+     - Files
+     - How it is made
    * - GDS of the engine, with every bank's stream merged in place of its abstract
-     - ``build/rob_engine/final.gds``
-     - ``make gds-engine``
+     - ``rob_engine.gds``
+     - the flow's GDS step (``make gds-engine``), copied
    * - GDS of the bank
-     - ``build/rob_bank/final.gds``
-     - ``make gds-bank``
-   * - abstract (LEF) and timing models (Liberty) of the engine, SS and FF
-     - ``build/rob_engine/views/rob_engine.lef``, ``rob_engine_ss.lib``, ``rob_engine_ff.lib``
-     - ``make views-engine``
-   * - abstract and timing models of the bank, SS and FF
-     - ``build/rob_bank/views/rob_bank.lef``, ``rob_bank_ss.lib``, ``rob_bank_ff.lib``
-     - ``make views-bank``
-   * - netlists, without supplies, taps or fill
-     - ``build/rob_engine/9_final.v``, ``build/rob_bank/9_final.v``
-     - ``make finish-engine``, ``make finish-bank``
-   * - final layout as DEF
-     - ``build/rob_engine/9_final.def``, ``build/rob_bank/9_final.def``
-     - ``make finish-engine``, ``make finish-bank``
-   * - parasitics (SPEF) of the final stage, one extraction for both corners
-     - ``build/rob_engine/9_final.spef``, ``build/rob_bank/9_final.spef``
-     - ``make finish-engine``, ``make finish-bank``
-   * - parasitics (SPEF) of each corner's view session
-     - ``build/rob_engine/views_ss.spef``, ``views_ff.spef``, and the same in ``build/rob_bank/``
-     - ``make views-engine``, ``make views-bank``
-   * - flat timing report across both levels, one per corner
-     - ``build/flat/flat_timing_slow.rpt``, ``build/flat/flat_timing_fast.rpt``
-     - ``make flat-timing``
-   * - constraints (SDC), one per mode
-     - ``constraints/rob_engine_func.sdc``, ``constraints/rob_engine_shift.sdc``
-     - committed
-   * - partition budgets
-     - ``constraints/rob_bank_func.sdc``, ``constraints/rob_bank_shift.sdc``
-     - committed
+     - ``rob_bank.gds``
+     - the flow's GDS step (``make gds-bank``), copied
+   * - netlists for integration, without supplies, taps or fill
+     - ``rob_engine.v``, ``rob_bank.v``
+     - the final stage of each level
+   * - netlists for LVS, with taps, fill and supply pins
+     - ``rob_engine_lvs.v``, ``rob_bank_lvs.v``
+     - written from the final database by ``scripts/handoff_lvs.tcl``
+   * - abstract of the engine
+     - ``rob_engine.lef``
+     - the abstract of the final layout, with the M8 and M9 straps of the routed DEF added as pin shapes of ``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``), and the blockages above M7 removed (``scripts/abstract_supply.tcl``)
+   * - abstract of the bank
+     - ``rob_bank.lef``
+     - the abstract of the final layout, supply pins on M6
+   * - timing models at SS, FF and TT
+     - ``rob_engine_ss.lib``, ``_ff.lib``, ``_tt.lib`` and the same for ``rob_bank``
+     - one corner a session, from the functional constraints without driving cells
+   * - parasitics (SPEF)
+     - ``rob_engine.spef``, ``rob_bank.spef``
+     - the extraction of the final stage
+   * - constraints by mode
+     - ``rob_engine_func.sdc``, ``rob_engine_shift.sdc``, ``rob_bank_func.sdc``, ``rob_bank_shift.sdc``
+     - the committed constraints read onto the final layout with its wires and both closing corners, then written out as the timer holds them (``scripts/handoff_sdc.tcl``)
+   * - pin order for the neighbours
+     - ``pins_west.csv``, ``pins_east.csv``, ``pins_north.csv``, ``pins_area.csv``
+     - ``scripts/pin_order.tcl`` on the final DEF
+   * - bank port budgets
+     - ``rob_bank_budgets.csv``
+     - ``scripts/partition_budgets.py`` on the bank's written constraints, one row for each bus and mode
+   * - flat timing across both levels
+     - ``flat_timing_slow.rpt``, ``flat_timing_fast.rpt``
+     - ``make flat-timing``, copied
 
-Flat timing reads the engine's final netlist and SPEF, and the bank's final netlist with the SPEF of each corner's view session for all eight copies. The slow corner is SS at 0.63 V and 100 C, and hold is also checked at the fast corner (FF). Figures that rest on the typical-only SRAM view are estimates.
+ASAP7 has one set of RC rules, so sign-off's slow (maximum RC), fast (minimum RC) and typical corners all read the same extraction. One SPEF for each level therefore serves every corner. The bank's netlist instantiates the platform's ``fakeram_256x128``, and the engine's instantiates ``rob_bank`` eight times. Flat timing reads the engine's final netlist and SPEF, and the bank's final netlist with the SPEF of each corner's view session for all eight copies. Its figures that rest on the typical-only SRAM view are estimates.
+
+The timing models are written without the driving cells of the constraints, because the model would otherwise count the clock port's driver into every arc. Your own clock buffer and the drivers of the neighbours are then timed by your tools.
+
+The written constraints count every port delay from the mean clock arrival at the engine's port registers. Each ``set_input_delay`` and ``set_output_delay`` names one register clock pin inside the level as its ``-reference_pin``, and the clocks are propagated. The driving cells name no library, so that a session at any corner can read them. You can read these constraints only onto the level's own netlist. To time the engine as its model, shift each delay by the clock arrival at that reference pin: add it to input delays and subtract it from output delays, taking the late arrival for maximum delays and the early arrival for minimum delays. The read-back below does this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin
+     - SS late, early
+     - FF late, early
+   * - ``clk_core``
+     - ``u_spine.status_seen_seq[24]$_DFF_P_/CLK``
+     - 482.0 ps, 419.6 ps
+     - 314.7 ps, 273.7 ps
+   * - ``clk_axil``
+     - ``u_csr.base_seq[9]$_DFFE_PP_/CLK``
+     - 490.3 ps, 433.4 ps
+     - 320.7 ps, 283.4 ps
+
+The bank's port budgets are those of its constraints. Every bank pin keeps 400 ps of the 640 ps cycle for the engine's side (0 ps for hold), which leaves 240 ps inside the bank, and in shift mode 3,000 ps of the 10 ns period. They are derived from the engine's spine pipeline in Bangweulu-ROB design plan, section Bank port budgets.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+After ``make handoff``, run ``make handoff-check``. It reads the views in fresh OpenROAD sessions, with nothing but ``build/handoff`` and the ASAP7 platform, and fails if a view is missing or any read fails. It checks the following:
+
+- The engine's abstract has ``VDD`` and ``VSS`` pins with shapes on M8 and M9, and no blockage above M7. All six timing models read, and each holds its cell.
+- Each level's netlist links, and its SPEF annotates every net that has a driver and a load. A net without wires fails the check.
+- Each of the four constraint files reads onto its level's netlist and names nothing under ``/opt/signoff``.
+- The engine's timing model, as the one cell of a top with the same port constraints, is timed at SS and FF against the engine's own netlist with its SPEF. The worst setup and hold slack of each interface is listed both ways.
+
+``make handoff-selftest`` runs the check on a copy of the views with the engine's SPEF cut in half, and on one without the bank's FF model. Both must fail.
+
+The figures below come from a read-back run on the layouts of commit ``a8fb5ec``, with the hand-off scripts of this branch. They will be refreshed from the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Nets annotated
+     - Not annotated
+     - Without driver or load
+   * - engine
+     - 54,708
+     - 0
+     - 15
+   * - bank
+     - 38,515
+     - 0
+     - 9
+
+The worst slack in ps of each interface, by the engine's own netlist and wires and by its timing model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Check
+     - SS own
+     - SS model
+     - SS difference
+     - FF own
+     - FF model
+     - FF difference
+   * - ingress
+     - setup
+     - 5.4
+     - 12.3
+     - +6.9
+     - 173.7
+     - 177.8
+     - +4.1
+   * - ingress
+     - hold
+     - 74.1
+     - 68.7
+     - -5.4
+     - 14.6
+     - 11.1
+     - -3.5
+   * - egress
+     - setup
+     - 12.4
+     - 19.2
+     - +6.8
+     - 188.6
+     - 192.7
+     - +4.1
+   * - egress
+     - hold
+     - 116.2
+     - 139.5
+     - +23.3
+     - 51.0
+     - 47.4
+     - -3.6
+   * - retransmit
+     - setup
+     - 7.3
+     - 11.5
+     - +4.2
+     - 120.0
+     - 121.4
+     - +1.4
+   * - retransmit
+     - hold
+     - 33.9
+     - 28.6
+     - -5.3
+     - 4.1
+     - 0.6
+     - -3.5
+   * - AXI4-Lite
+     - setup
+     - 164.6
+     - 171.0
+     - +6.4
+     - 396.9
+     - 400.8
+     - +3.9
+   * - AXI4-Lite
+     - hold
+     - 71.2
+     - 65.5
+     - -5.7
+     - 14.9
+     - 11.3
+     - -3.6
+   * - scan (``scan_out`` only, ``scan_in`` is constant in this mode)
+     - setup
+     - 153.6
+     - 191.6
+     - +38.0
+     - 319.0
+     - 343.7
+     - +24.7
+   * - scan
+     - hold
+     - 165.1
+     - 202.2
+     - +37.1
+     - 90.2
+     - 113.4
+     - +23.2
+
+A positive difference means that the model is optimistic. The model gives 1 to 7 ps more setup slack than the engine's own timing at every functional interface, and 3.5 to 5.7 ps less hold slack, except at the egress outputs at SS, where it gives 23 ps more. The scan outputs are 23 to 38 ps optimistic both ways. Keep about 7 ps of setup margin at the ingress, egress, retransmit and AXI4-Lite ports when you time the engine by its model. The cause of the larger differences at the egress and scan outputs has not been traced. The check lists these differences and does not fail on them.
+
+The read-back does not cover the following:
+
+- The GDS files and the LVS netlists are not read back here. Sign-off's DRC and LVS run on the flow's GDS of each level.
+- The bank's timing models are read and linked into the engine, but they are not compared with the bank's own timing.
+- The TT models are only read, and the shift-mode constraints are read and timed at SS only.
+- The pin order, the port budgets and the flat timing reports are copies and are not checked again.
