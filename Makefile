@@ -17,3 +17,4 @@ help:
 	@echo "make model     protocol models (outside CI)"
 	@echo "make flow      both levels through the layout flow"
 	@echo "make signoff   every level from a clean checkout, then sign-off"
+	@echo "make handoff   views for chip integration in build/handoff; make handoff-check reads them back"

@@ -79,7 +79,10 @@ proc count_annotation {} {
     set pin [get_pins -quiet $name]
     if {$pin ne ""} {
       set net [get_nets -quiet -of_objects $pin]
-      if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+      if {$net eq "" || $net eq "NULL"} {
+        continue
+      }
+      if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
         continue
       }
     }
