@@ -12,7 +12,6 @@ HANDOFF_MODES := func shift
 
 # Typical view of the engine
 # The engine's typical session reads the bank's typical view.
-ENGINE_TYPICAL_VIEW := $(FLOW_ENGINE)/views/rob_engine_tt.lib
 $(FLOW_ENGINE)/views/rob_engine_tt.sha: $(BANK_TYPICAL_VIEW)
 .SECONDARY: $(FLOW_ENGINE)/views/rob_engine_tt.sha
 
