@@ -128,7 +128,7 @@ The last column names the testbench run or layout run that covers the case. Its 
      - Allocator fairness, found by the testbench's probe. With every request count at 7 on every port and bank, eight of the 32 port and bank pairs, such as port 0 and bank 2, get no credit for the whole 168-cycle window. Every slot's bank priority turned with time alone, two banks apart, and the port order turned every cycle. Slots 2 and 3 pick a cycle after slots 0 and 1, with priorities one bank further on, so under saturation every port took banks at offsets 0, 1, 3 and 4 from its own number plus the cycle, and never the two banks at offset 2 (port 0 never got banks 2 and 6).
      - medium
      - Slot 0, which picks first, takes the bank priority of its own port, and that priority moves one bank past each bank the port takes in slot 0. The interface bounds a requesting pair's wait at 37 cycles from the cycle its count is above zero. The allocator gains 24 registers and no logic level between the count register and the grant register. The sustained workload reaches 99.59%.
-     - ``credit_wait`` (every count at 7, the starved pairs alone, one bank crowded by three ports, longest wait 34 cycles, 1,034 on the previous allocator), and the bound checked at the pins in every run
+     - ``credit_wait`` (every count at 7, the starved pairs alone, one bank crowded by three ports, longest wait 34 cycles, 1,034 on the previous allocator) and the bound checked at the pins in every run
    * - 24
      - Scan chains stitched by location alone hop between flip-flops behind different clock gates. After the tree such a hop sees 20 to 30 ps of skew and takes a hold buffer, so a bank carried 8,415 hold buffers, 19% of its cells, and its routed utilization rose to 66.2%.
      - medium
@@ -172,5 +172,5 @@ The last column names the testbench run or layout run that covers the case. Its 
    * - 32
      - The retransmit request register takes ``rtx_ready`` through an input budget of 350 ps and a fanout of 40 registers. With 5% derates on about 450 ps of clock latency, its paths must take between about 120 and 185 ps at SS and no less than the hold requirement at FF. Setup repair and hold repair each stopped at the other's margin, leaving +1.8 ps of setup and +0.8 ps of hold in the engine, and flat timing, whose port budgets count from the mean over both levels' registers, missed by 0.2 ps and 0.9 ps.
      - medium
-     - The request register loads from the queue head only while ``rtx_valid`` is low, and ``rtx_ready`` only clears ``rtx_valid``, so the pin meets one register instead of 46 in the synthesized netlist. Every request is followed by one cycle with ``rtx_valid`` low, which halves the port's peak rate, and the interface's bound on the first report grows from 64 to 128 cycles past the timeout. A full-rate output stage would have to reload its data registers at the edge of each transfer, so ``rtx_ready`` would again steer all of them. The ECO's end balancing (``flow/balance.tcl``) stays for the other narrow ends. The RTL changed after the freeze for this item.
-     - ``rtx_backpressure`` and every testbench run, whose scoreboard fails a request presented in the cycle after a transfer, and a layout run that is still to come
+     - The request register loads from the queue head only while ``rtx_valid`` is low, and ``rtx_ready`` only clears ``rtx_valid``, so the pin meets one register instead of 46 in the synthesized netlist. Every request is followed by one cycle with ``rtx_valid`` low, which halves the port's peak rate, and the interface's bound on the first report, derived term by term from the RTL, grows from 64 to 145 cycles past the timeout and needs ``TIMEOUT`` of at least 8. A full-rate output stage would have to reload its data registers at the edge of each transfer, so ``rtx_ready`` would again steer all of them. The ECO's end balancing (``flow/balance.tcl``) stays for the other narrow ends. The RTL changed after the freeze for this item.
+     - ``rtx_backpressure`` (64 sequences expiring at one tick, started at each of the 16 phases of the tick, longest wait for a first report 288 cycles against 289 with ``TIMEOUT`` 8) and every testbench run, whose scoreboard fails a request presented in the cycle after a transfer and checks each first report against the bound, and a layout run that is still to come

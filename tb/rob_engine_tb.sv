@@ -24,7 +24,7 @@ module rob_engine_tb;
 
   // limits of the bench
   localparam int     AXI_WAIT_LIMIT = 200;
-  localparam longint RUN_CYCLE_LIMIT = 30000;
+  localparam longint RUN_CYCLE_LIMIT = 80000;
   localparam int     ERROR_STOP = 200;
   localparam int     RATE_WARMUP = 400;
   localparam int     RATE_WINDOW = 2000;
@@ -1199,7 +1199,7 @@ module rob_engine_tb;
     generate_sequences(first, count, group_size, 1'b1);
     wait_results(tail, 4000);
     reports_before = scoreboard.reports;
-    wait_cycles(2 * (TICK_CYCLES * (scoreboard.timeout + 1) + 128));
+    wait_cycles(2 * (TICK_CYCLES * (scoreboard.timeout + 1) + REPORT_MARGIN));
     if (scoreboard.reports != reports_before || rtx_valid === 1'b1) begin
       fail($sformatf("%0d retransmit requests after a stream whose last three sequences were lost",
                      scoreboard.reports - reports_before));
@@ -1687,7 +1687,7 @@ module rob_engine_tb;
         latest = due;
       end
     end
-    latest = latest + 64'(TICK_CYCLES * (scoreboard.timeout + 1) + 128 + 200);
+    latest = latest + 64'(TICK_CYCLES * (scoreboard.timeout + 1) + REPORT_MARGIN + 200);
     while (scoreboard.cycle < latest) begin
       @(posedge clk_core);
       if (rtx_valid !== 1'b1 && scoreboard.cycle > latest - 100) begin
@@ -1957,9 +1957,94 @@ module rob_engine_tb;
              scoreboard.cycle, tries, reached, missed);
   endtask
 
+  // Reach every sequence of the window with one beat, so that all 64 timers start in one cycle and expire at
+  // one tick, and hold rtx_ready high. Each try presents the beat one cycle later in the tick, so that one try
+  // starts its timers just after a tick. Returns the longest wait for a first report.
+  task automatic rtx_burst(input int unsigned first, input int group_size, input int tries, output longint longest);
+    int unsigned window_base;
+    int unsigned last;
+    longint      presented;
+    bit          phase_reached [TICK_CYCLES];
+    string       missed;
+    beat_t       item;
+    item.salt = current_salt;
+    item.mode = data_mode[1:0];
+    item.corrupt = 1'b0;
+    longest = 0;
+    phase_reached = '{default: 1'b0};
+    scoreboard.deadline_checks = 1'b1;
+    for (int i = 0; i < tries && error_count < ERROR_STOP; i++) begin
+      window_base = seq_add(first, WINDOW * i);
+      last = seq_add(window_base, WINDOW - 1);
+      scoreboard.first_report_max = 0;
+
+      // hold back every packet of the window; contributors ignore its reports
+      for (int q = 0; q < WINDOW; q++) begin
+        for (int c = 0; c < group_size; c++) begin
+          withheld_slot[slot_index(seq_add(window_base, q), c)] = 1'b1;
+        end
+      end
+
+      // present beat 0 of the last sequence on the next port and a cycle later in the tick
+      while (scoreboard.cycle % TICK_CYCLES != i % TICK_CYCLES) begin
+        @(posedge clk_core);
+      end
+      item.desc = make_desc(last, 0, 0);
+      scoreboard.watch_count[item.desc] = 0;
+      sender.push_beat(i % PORTS, item);
+      while (scoreboard.watch_count[item.desc] == 0 && error_count < ERROR_STOP) begin
+        @(posedge clk_core);
+      end
+      presented = scoreboard.watch_first[item.desc];
+      phase_reached[presented % TICK_CYCLES] = 1'b1;
+
+      // expect a first report of every sequence within the bound
+      wait_cycles(TICK_CYCLES * (scoreboard.timeout + 1) + REPORT_MARGIN + 32);
+      for (int q = 0; q < WINDOW; q++) begin
+        if (!scoreboard.report_count.exists(int'(seq_add(window_base, q)))) begin
+          fail($sformatf("sequence %0d not reported after a burst of %0d expiries", seq_add(window_base, q), WINDOW));
+        end
+      end
+      $display("[%s] cycle %0d: burst %0d, beat at %0d presented at phase %0d, longest wait for a first report %0d",
+               test_name, scoreboard.cycle, i, last, presented % TICK_CYCLES, scoreboard.first_report_max);
+      if (scoreboard.first_report_max > longest) begin
+        longest = scoreboard.first_report_max;
+      end
+
+      // send the rest of the window and let it drain
+      for (int q = 0; q < WINDOW; q++) begin
+        for (int c = 0; c < group_size; c++) begin
+          if (q == WINDOW - 1 && c == 0) begin
+            for (int k = 1; k < BEATS_PER_PACKET; k++) begin
+              item.desc = make_desc(last, 0, k);
+              sender.push_beat(k % PORTS, item);
+            end
+          end else begin
+            sender.push_packet(c % PORTS, seq_add(window_base, q), c, current_salt, data_mode, 0);
+          end
+        end
+      end
+      wait_results(seq_add(window_base, WINDOW), 6000);
+      withheld_slot.delete();
+    end
+    scoreboard.deadline_checks = 1'b0;
+
+    // list the phases that no try reached
+    missed = "";
+    for (int phase = 0; phase < TICK_CYCLES; phase++) begin
+      if (!phase_reached[phase]) begin
+        missed = {missed, $sformatf(" %0d", phase)};
+      end
+    end
+    if (missed != "") begin
+      $display("[%s] cycle %0d: bursts missed the tick phases%s", test_name, scoreboard.cycle, missed);
+    end
+  endtask
+
   task automatic run_rtx_backpressure();
     int unsigned base;
     int          group_size;
+    longint      longest;
     base = 32'h0444_4440;
     group_size = 7;
     start_engine(group_size, base, 1);
@@ -1981,6 +2066,16 @@ module rob_engine_tb;
     scoreboard.timeout = 3;
     wait_cycles(64);
     last_beat_sweep(seq_add(base, 56), group_size);
+
+    // expire the whole window at one tick
+    register_write(REG_TIMEOUT, 8);
+    register_write(REG_CONTROL, 32'h3);
+    scoreboard.timeout = 8;
+    wait_cycles(64);
+    rtx_burst(scoreboard.next_seq, group_size, TICK_CYCLES, longest);
+    $display("FIGURE rtx_first_report_cycles %0d", longest);
+    $display("[%s] cycle %0d: longest wait for a first report %0d cycles, %0d allowed with TIMEOUT 8", test_name,
+             scoreboard.cycle, longest, TICK_CYCLES * 9 + REPORT_MARGIN);
     check_counters();
   endtask
 

@@ -10,6 +10,9 @@ package rob_tb_common;
   localparam int DIRECTED_CASES = 26;
   localparam int SEQUENCE_MASK = (1 << SEQUENCE_BITS) - 1;
 
+  // cycles past 16 * (TIMEOUT + 1) by which the first report of a sequence is transferred
+  localparam int REPORT_MARGIN = 145;
+
   // Errors of every bench unit; the run stops once too many have been printed
   localparam int ERROR_PRINT_LIMIT = 30;
   int unsigned error_count = 0;

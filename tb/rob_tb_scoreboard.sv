@@ -117,6 +117,7 @@ module rob_tb_scoreboard
   longint      last_report [int];
   logic [7:0]  last_missing [int];
   longint      deadline_base [int];
+  longint      first_report_max;
   bit          rtx_waiting;
   bit          rtx_taken;
   logic [RTX_BITS-1:0] rtx_held;
@@ -447,6 +448,7 @@ module rob_tb_scoreboard
     logic [7:0]  missing;
     logic [2:0]  bank;
     longint      earliest;
+    longint      latest;
     int          key;
 
     sequence_number = 32'(data[63:36]);
@@ -480,6 +482,16 @@ module rob_tb_scoreboard
       report_count[key] = 0;
       if (timing_checks && timeout > 0 && cycle < earliest) begin
         fail($sformatf("first report of sequence %0d %0d cycles early", sequence_number, earliest - cycle));
+      end
+      if (deadline_checks && timeout > 0 && first_seen.exists(key) && entry_upper.exists(key)) begin
+        latest = (first_seen[key] > entry_upper[key]) ? first_seen[key] : entry_upper[key];
+        if (cycle - latest > first_report_max) begin
+          first_report_max = cycle - latest;
+        end
+        if (cycle > latest + 64'(TICK_CYCLES * (timeout + 1) + REPORT_MARGIN)) begin
+          fail($sformatf("first report of sequence %0d %0d cycles after its timer could start, %0d allowed",
+                         sequence_number, cycle - latest, TICK_CYCLES * (timeout + 1) + REPORT_MARGIN));
+        end
       end
     end
     report_count[key]++;
@@ -521,7 +533,7 @@ module rob_tb_scoreboard
         if (deadline_base.exists(key) && deadline_base[key] > start) begin
           start = deadline_base[key];
         end
-        if (cycle > start + 64'(TICK_CYCLES * (timeout + 1) + 128)) begin
+        if (cycle > start + 64'(TICK_CYCLES * (timeout + 1) + REPORT_MARGIN)) begin
           fail($sformatf("sequence %0d incomplete since cycle %0d with no report", sequence_number, start));
           deadline_base[key] = cycle;
         end
