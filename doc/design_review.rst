@@ -128,7 +128,7 @@ The last column names the testbench run or layout run that covers the case. Its 
      - Allocator fairness, found by the testbench's probe. With every request count at 7 on every port and bank, eight of the 32 port and bank pairs, such as port 0 and bank 2, get no credit for the whole 168-cycle window. Every slot's bank priority turned with time alone, two banks apart, and the port order turned every cycle. Slots 2 and 3 pick a cycle after slots 0 and 1, with priorities one bank further on, so under saturation every port took banks at offsets 0, 1, 3 and 4 from its own number plus the cycle, and never the two banks at offset 2 (port 0 never got banks 2 and 6).
      - medium
      - Slot 0, which picks first, takes the bank priority of its own port, and that priority moves one bank past each bank the port takes in slot 0. The interface bounds a requesting pair's wait at 37 cycles from the cycle its count is above zero. The allocator gains 24 registers and no logic level between the count register and the grant register. The sustained workload reaches 99.59%.
-     - ``credit_wait`` (every count at 7, the starved pairs alone, one bank crowded by three ports, longest wait 34 cycles, 1,034 on the previous allocator) and the bound checked at the pins in every run
+     - ``credit_wait`` (every count at 7, the starved pairs alone, one bank crowded by three ports, longest wait 34 cycles, 1,034 on the previous allocator), the probe of ``workload``, which prints its own inclusive count as ``workload_credit_wait_max``, and the bound checked at the pins in every run
    * - 24
      - Scan chains stitched by location alone hop between flip-flops behind different clock gates. After the tree such a hop sees 20 to 30 ps of skew and takes a hold buffer, so a bank carried 8,415 hold buffers, 19% of its cells, and its routed utilization rose to 66.2%.
      - medium

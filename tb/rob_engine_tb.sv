@@ -640,7 +640,7 @@ module rob_engine_tb;
     end
     wait_sender_empty(2000);
     sender.stop_probe();
-    $display("FIGURE credit_wait_max %0d", sender.probe_wait_max);
+    $display("FIGURE workload_credit_wait_max %0d", sender.probe_wait_max);
     $display("[%s] every request count at 7 for %0d cycles, longest wait for a credit %0d cycles, %0d of %0d pairs without one",
              test_name, sender.probe_cycles, sender.probe_wait_max, sender.probe_starved, PORTS * BANKS);
     if (sender.probe_cycles == 0) begin
