@@ -118,7 +118,7 @@ The last column names the testbench run or layout run that covers the case. Its 
      - The first placement of the engine. The crossbar at the spine's centre sends about 1,190 beat wires east to the centre and as many back west to the west banks, so the spine west of the centre needs 1.45 to 1.8 times its horizontal capacity. One synchronized reset register and single configuration registers drive the whole 940 um die in one cycle. The engine placed at -133 ps.
      - high
      - A distributed crossbar. The west columns steer into a stage register of their own, the east columns share one repeater of the whole bus ahead of column 2, and every bank keeps edges 0 to 3. Each unit and spine column takes the reset through a register of its own, so the core reset takes effect at the fourth edge. Configuration passes a centre register and a register per column, and status reaches the registers through two stages.
-     - engine smoke testbench (reset edges, beat at the bank pins three edges after the port register), the eleven runs of the testbench, engine placement (runs table, run 2)
+     - engine smoke testbench (reset edges, beat at the bank pins three edges after the port register), the twelve runs of the testbench, engine placement (runs table, run 2)
    * - 22
      - Egress credit loop. The engine's share from an ``egr_credit`` pulse to the beat it allows is about 11 cycles, so 16 credits sustain one beat per cycle only when the replication stage returns each credit within 4 cycles. The plan's "about twelve cycles" for the whole loop left the neighbour's share open, and with a 12-cycle return the rate falls to 69%.
      - medium
