@@ -2,8 +2,9 @@
 
 BENCH_DIR := $(BUILD)/tb
 BENCH_TOP := rob_engine_tb
-BENCH_FILES := tb/bench.f
-BENCH_TESTS := workload n8 onebank loss edges fp core_reset axil_reset reset_handshake config rtx_backpressure
+# These runs are on the RTL alone, so the bench is built with ROB_TB_RTL, which counter_wrap needs for its preload.
+BENCH_FILES := tb/bench_rtl.f
+BENCH_TESTS := workload n8 onebank loss edges fp core_reset axil_reset reset_handshake config rtx_backpressure counter_wrap
 BENCH_PERIOD_NS ?= 0.64
 BENCH_JOBS ?= 2
 
@@ -46,3 +47,6 @@ bench-compiled:
 	  printf 'bench compiled    %-18s %s  %6.1f s\n' $$test $$verdict $$seconds; \
 	done; \
 	exit $$failed
+
+# CI runs the bench too, because sign-off's mutant check cannot take the preload that counter_wrap makes
+test-function: bench

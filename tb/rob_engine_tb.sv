@@ -1915,6 +1915,70 @@ module rob_engine_tb;
     check_counters();
   endtask
 
+  // Set the ingress drop counter through the simulator, between edges and with no drop on its way.
+  // A netlist has no such name, so a bench built without ROB_TB_RTL fails here instead of skipping.
+  task automatic preload_drop_ingress(input logic [31:0] value);
+    wait_cycles(8);
+    @(negedge clk_core);
+`ifdef ROB_TB_RTL
+    dut.u_csr.u_drop_ingress.count = value;
+    $display("[%s] cycle %0d: DROP_INGRESS preloaded with %h", test_name, scoreboard.cycle, value);
+`else
+    fail("the counter preload needs the RTL: build the bench with ROB_TB_RTL defined");
+`endif
+  endtask
+
+  // Count drops from a preload across bit 23, into bit 31 and through the wrap
+  task automatic run_counter_wrap();
+    int unsigned     base;
+    logic [31:0]     preload [3];
+    logic [31:0]     expected;
+    logic [31:0]     data;
+    longint          drops_before;
+    longint          uncredited_before;
+    base = 32'h0200_0000;
+    preload = '{32'h007F_FFFC, 32'h7FFF_FFFC, 32'hFFFF_FFFC};
+    start_engine(4, base, 0);
+
+    for (int phase = 0; phase < 3; phase++) begin
+      // preload and read it back
+      wait_quiet(4000);
+      preload_drop_ingress(preload[phase]);
+      expect_register(REG_DROP_INGRESS, preload[phase], "DROP_INGRESS after preload");
+      drops_before = scoreboard.drop_ingress_expected;
+      uncredited_before = sender.uncredited_sent;
+
+      // drop two beats on every port while the first requests wait for credit
+      for (int p = 0; p < PORTS; p++) begin
+        sender.inject_uncredited(p);
+        sender.inject_uncredited(p);
+      end
+      fork
+        generate_sequences(seq_add(base, 16 * phase), 16, 4, 1'b1);
+      join_none
+      while (generators_running > 0) begin
+        @(posedge clk_core);
+      end
+      wait_sender_empty(3000);
+      wait_results(seq_add(base, 16 * (phase + 1)), 4000);
+      wait_quiet(4000);
+      if (sender.uncredited_sent - uncredited_before != 2 * PORTS) begin
+        fail($sformatf("bench sent %0d uncredited beats, expected %0d", sender.uncredited_sent - uncredited_before,
+                       2 * PORTS));
+      end
+
+      // read the sum, wrapped to 32 bits
+      expected = preload[phase] + 32'(scoreboard.drop_ingress_expected - drops_before);
+      register_read(REG_DROP_INGRESS, data);
+      if (data !== expected) begin
+        fail($sformatf("DROP_INGRESS reads %h after %0d drops from %h, expected %h", data,
+                       scoreboard.drop_ingress_expected - drops_before, preload[phase], expected));
+      end
+      $display("[%s] cycle %0d: DROP_INGRESS reads %h after %0d drops from %h", test_name, scoreboard.cycle, data,
+               scoreboard.drop_ingress_expected - drops_before, preload[phase]);
+    end
+  endtask
+
   // Select and run one test
 
   initial begin
@@ -1977,6 +2041,7 @@ module rob_engine_tb;
       "reset_handshake":  run_reset_handshake();
       "config":           run_config();
       "rtx_backpressure": run_rtx_backpressure();
+      "counter_wrap":     run_counter_wrap();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,0 +1,2 @@
++define+ROB_TB_RTL
+-f tb/bench.f
