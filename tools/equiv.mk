@@ -30,3 +30,13 @@ equiv_check = $(EQUIV_PYTHON) tools/equiv/prove.py --tool $(EQUIV) --work $(1) -
 # Faulty copy of a netlist or an RTL file
 # $(1): netlist or rtl; $(2): source; $(3): copy
 equiv_mutate = $(EQUIV_PYTHON) tools/equiv/mutate.py $(1) $(2) $(3)
+
+# Plain synthesis of a unit for a check between two versions of its RTL
+# $(1): top; $(2): netlist; $(3): Liberty files; $(4): sources
+equiv_synth_unit = $(SYNTH) --top $(1) $(addprefix --lib ,$(3)) --threads $(EQUIV_THREADS) --same-polarity -o $(2) $(4)
+
+# Run a job file in its working folder, with the inputs in its in/; the checker refuses linked paths
+# $(1): working folder; $(2): job file, copied there; $(3): Liberty files; $(4): name of the check
+equiv_job = work=$$(realpath $(1)); libs=$$(printf "'%s', " $$(realpath $(3)) | sed 's/, $$//'); \
+  sed -e "s|@LIBERTY@|[$$libs]|" -e "s|@NAME@|$(4)|g" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
+  $(2) > $$work/$(4).yaml && cd $$work && $(EQUIV) --config $(4).yaml > $(4).out 2>&1
