@@ -33,9 +33,11 @@ set_load 20 [all_outputs]
 # port budgets
 # The engine drives every bank input from a register at the spine and receives every
 # bank output in a register at the spine, so it keeps 400 ps of each cycle for the wire.
+# Those registers' clock to output is at least 25 ps at FF (26.8 ps for SDFHx1 at its lightest
+# load, less 5%), which the bank counts on for hold instead of adding its own delay cells.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 400 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -min 25 $data_inputs
 set_output_delay {*}$outside -max 400 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -16,11 +16,12 @@ name = "shift"
 sdc = ["constraints/rob_bank_shift.sdc"]
 
 # Port budgets at the bank pins, derived in the design plan: the engine keeps 400 ps of each
-# cycle for the wire between its spine register and the bank's pin register.
+# cycle for the wire between its spine register and the bank's pin register, and that register's
+# clock to output, at least 25 ps at FF, comes before any input changes.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.40]
+input_ns = [0.025, 0.40]
 output_ns = [0.0, 0.40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 20
