@@ -174,3 +174,28 @@ The last column names the testbench run or layout run that covers the case. Its 
      - medium
      - The request register loads from the queue head only while ``rtx_valid`` is low, and ``rtx_ready`` only clears ``rtx_valid``, so the pin meets one register instead of 46 in the synthesized netlist. Every request is followed by one cycle with ``rtx_valid`` low, which halves the port's peak rate, and the interface's bound on the first report, derived term by term from the RTL, grows from 64 to 145 cycles past the timeout and needs ``TIMEOUT`` of at least 8. A full-rate output stage would have to reload its data registers at the edge of each transfer, so ``rtx_ready`` would again steer all of them. The ECO's end balancing (``flow/balance.tcl``) stays for the other narrow ends. The RTL changed after the freeze for this item.
      - ``rtx_backpressure`` (64 sequences expiring at one tick, started at each of the 16 phases of the tick, longest wait for a first report 288 cycles against 289 with ``TIMEOUT`` 8) and every testbench run, whose scoreboard fails a request presented in the cycle after a transfer and checks each first report against the bound, and a layout run that is still to come
+   * - 33
+     - The allocator of item 23, read against the specification by a reviewer who had no part in it. With every count at 7, port 0 asking for banks 0, 2, 6 and 7, port 1 for 0 and 4, port 2 for 2 and 5 and port 3 for 3 and 5, all four ports could take a credit in every cycle. Port 3's own priority takes bank 5 in slot 0, port 0 takes bank 2 in slot 1, and port 2 finds both of its banks taken in slot 3 once in every 8 cycles, so the ports reach 96.7% where the previous allocator reached 99.8%. Over 300 random fixed request sets the mean rate is unchanged (98.05% against 98.04%), but 80 sets fall below 99% against 61.
+     - low
+     - None. The specification's rate is that of the sustained workload, which reaches 99.59%, and the wait bound holds. Turning each port's priority one bank a turn whatever it takes kept the bound, but still left 69 of the 300 sets below 99%.
+     - the reviewer's own runs of the allocator alone; no testbench run has fixed request sets
+   * - 34
+     - The same reading. A pair whose count is 1 in cycle ``t``, with a core reset that takes effect at ``t+10``, gets no credit by ``t+37``, which the wait rule as written forbids. The testbench drops its waits when the link falls.
+     - low
+     - The rule holds unless the count falls to zero or ``ing_link_up`` falls first.
+     - Bangweulu-ROB interface, Ingress
+   * - 35
+     - The same reading. The ``workload`` run printed ``credit_wait_max`` 38, above the bound of 37, while ``credit_wait`` printed 34 under the same name. The probe counted the whole gap between two credits, which is the wait plus one, and no pair went over the bound at the pins.
+     - low
+     - The probe's figure is ``workload_credit_wait_max``, and ``credit_wait_max`` comes from ``credit_wait`` alone. The allocator's new priority register keeps the name ``port_mask``, which the reading found misleading beside ``bank_mask``.
+     - ``workload``, ``credit_wait``
+   * - 36
+     - The bank's constraints gave every input 0 ps of hold budget, counted from the mean clock arrival, as if the engine could change a bank input at its own clock edge. Every functional bank input comes from a spine register (378 of 378 in the engine's netlist), whose clock to output is at least 26.8 ps at FF. 1,141 of the bank's 1,716 hold buffers stood between its input pins and their first registers.
+     - medium
+     - The bank counts on 25 ps from the engine register for hold (the SDFHx1 figure less 5%), so its input hold budget is 25 ps. Flat timing across both levels checks it.
+     - run 7 (bank hold buffers 1,716 to 994 with the margins of run 6), ``make flat-timing``
+   * - 37
+     - The engine's worst clock-pin slew at TT, 59.5 ps against 60 (sign-off ``clocks``, run 6), was at the first stage of the AXI4-Lite reset synchronizer. Placement left that stage in the spine, 128 um from the leaf buffer that it shares with the second stage in the north-east strip.
+     - low
+     - Global placement keeps the synchronizer in the north-east strip with the AXI4-Lite port registers.
+     - run 7, sign-off ``clocks``

@@ -70,7 +70,7 @@ Bank ``b`` of a beat is ``sequence mod 8``. A credit on ``ing_credit[8p+b]`` in 
 
 A port updates its request count at the same edge at which it captures a credit, so ``ing_req`` in cycle ``t+1`` and later no longer counts a beat whose credit was at the pins in cycle ``t``. The engine's allocator relies on this cycle. A port reports a new beat for bank ``b`` by raising its count in any cycle.
 
-A count above zero is therefore owed a credit, since a count in cycle ``t`` already excludes every credit issued before ``t``. While ``ing_link_up`` is 1, the engine bounds the wait of every pair. When the count of port ``p`` for bank ``b`` is above zero in cycle ``t``, the engine issues a credit on ``ing_credit[8p+b]`` in one of the cycles ``t`` to ``t+37``, unless the count falls to zero first. The bound holds whatever the other pairs request. It comes from the allocator, which gives each port the first choice of banks in every fourth cycle and, in those turns, moves that port's bank priority one bank past the bank it takes. A requesting bank is therefore reached within eight turns (28 cycles after the first). The count takes 3 cycles from the pins to the first choice, the first turn can be 3 cycles later, and the credit reaches the pins 3 cycles after the choice, which gives 3 + 3 + 28 + 3 = 37 cycles.
+A count above zero is therefore owed a credit, since a count in cycle ``t`` already excludes every credit issued before ``t``. While ``ing_link_up`` is 1, the engine bounds the wait of every pair. When the count of port ``p`` for bank ``b`` is above zero in cycle ``t``, the engine issues a credit on ``ing_credit[8p+b]`` in one of the cycles ``t`` to ``t+37``, unless the count falls to zero or ``ing_link_up`` falls first. The bound holds whatever the other pairs request. It comes from the allocator, which gives each port the first choice of banks in every fourth cycle and, in those turns, moves that port's bank priority one bank past the bank it takes. A requesting bank is therefore reached within eight turns (28 cycles after the first). The count takes 3 cycles from the pins to the first choice, the first turn can be 3 cycles later, and the credit reaches the pins 3 cycles after the choice, which gives 3 + 3 + 28 + 3 = 37 cycles.
 
 The engine drops a beat, and counts it in ``DROP_INGRESS``, when ``ing_valid[p]`` is high in a cycle for which port ``p`` holds no credit, or when the beat's bank differs from the bank that the credit names. Beats presented while ``ing_link_up`` is 0 are dropped without being counted. A credit that is not used is lost without effect.
 
