@@ -5,8 +5,9 @@
 # with late port budgets and long clock latencies leave such ends (the retransmit request register
 # behind rtx_ready takes between about 120 and 185 ps of logic at SS). For each end that misses
 # either margin, the procedures here try the changes that touch that end alone: another size or
-# threshold for each cell whose output reaches only this end, or a buffer before the end's pin. Each change is timed at both corners and undone unless it raises
-# the end's smaller slack over its margin.
+# threshold for each cell whose output reaches only this end, another delay cell or none in place
+# of one of its delay cells, or a buffer before the end's pin. Each change is timed at both corners
+# and undone unless it raises the end's smaller slack over its margin.
 
 # Cells that drive only the given pin, walking back through single-load nets
 proc own_cells {pin_name depth} {
@@ -52,6 +53,25 @@ proc own_cells {pin_name depth} {
     set frontier $next
   }
   return $cells
+}
+
+# The one load pin of a delay cell's output, or nothing
+proc delay_cell_load {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads "[[$other getInst] getName]/[[$other getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  return [lindex $loads 0]
 }
 
 # Masters that may stand in for a cell: the same function at another size or threshold
@@ -153,6 +173,39 @@ proc balance_end {pin_name groups setup_margin hold_margin buffer_cells} {
       }
     }
 
+    # No delay cell, or another one, for the first delay cell of the end's own
+    # Hold repair sizes its delay cells for FF alone, and at SS they take about 2.5 times as long.
+    foreach inst [own_cells $pin_name 3] {
+      set master [$inst getMaster]
+      set load [delay_cell_load $inst]
+      if {[$master getName] ni $::hold_cells || $load eq ""} {
+        continue
+      }
+      remove_buffers [list [$inst getName]]
+      set trial [end_score [end_slacks $pin] $setup_margin $hold_margin]
+      set restored [insert_buffer -buffer_cell [$master getName] -load_pins [list $load] \
+                      -buffer_name balance -net_name balance]
+      set inst [[ord::get_db_block] findInst [get_full_name $restored]]
+      if {$trial > $best_score + 0.1} {
+        set best_score $trial
+        set best [list remove [$inst getName]]
+      }
+      foreach name $::hold_cells {
+        set other [[ord::get_db] findMaster $name]
+        if {$other eq "NULL" || $other eq $master} {
+          continue
+        }
+        $inst swapMaster $other
+        set trial [end_score [end_slacks $pin] $setup_margin $hold_margin]
+        if {$trial > $best_score + 0.1} {
+          set best_score $trial
+          set best [list swap $inst $other]
+        }
+        $inst swapMaster $master
+      }
+      break
+    }
+
     # A buffer before the pin
     foreach cell $buffer_cells {
       set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name balance \
@@ -170,6 +223,8 @@ proc balance_end {pin_name groups setup_margin hold_margin buffer_cells} {
     }
     if {[lindex $best 0] eq "swap"} {
       [lindex $best 1] swapMaster [lindex $best 2]
+    } elseif {[lindex $best 0] eq "remove"} {
+      remove_buffers [list [lindex $best 1]]
     } else {
       insert_buffer -buffer_cell [lindex $best 1] -load_pins [list $pin] -buffer_name balance \
         -net_name balance
