@@ -44,10 +44,10 @@ set clock_slew 50
 # Timing repair margins in ps
 # The ECO works on extracted wires, as sign-off does, so its margins are smaller. Hold keeps a few
 # ps there too, which flat timing across the levels loses inside a block.
-set setup_margin 10
-set hold_margin 8
-set eco_setup_margin 5
-set eco_hold_margin 4
+set setup_margin 15
+set hold_margin 11
+set eco_setup_margin 13
+set eco_hold_margin 11
 
 # Rounds of the ECO's balancing, and the buffers that it may put before an end (balance.tcl)
 set balance_rounds 3

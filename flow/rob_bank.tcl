@@ -34,5 +34,11 @@ set grid_connections {
   M5 M6 -
 }
 
+# Hold margins
+# Each picosecond of hold margin over 8 ps before routing costs the bank about 400 delay cells,
+# mostly at scan joins and SRAM pins, so the bank keeps the smaller margins of run 6.
+set hold_margin 8
+set eco_hold_margin 4
+
 # Placement
 set place_density 0.60

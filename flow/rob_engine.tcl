@@ -90,9 +90,11 @@ set place_density 0.60
 # west end with the ingress, whose request, credit and port registers they use. Each spine
 # column's pipelines sit by its banks' result pins, and the half and final registers between the
 # columns and the east end.
-# Only the AXI4-Lite port registers are held in the north-east strip: the counters and the core
-# copy of the configuration follow their logic, which otherwise piles up at the strip's west edge
-# beside u_bank3, where the router cannot clear the crowd.
+# Only the AXI4-Lite port registers and the AXI4-Lite reset synchronizer are held in the north-east
+# strip: the counters and the core copy of the configuration follow their logic, which otherwise
+# piles up at the strip's west edge beside u_bank3, where the router cannot clear the crowd. Left
+# free, the synchronizer's first stage went to the spine, 128 um from the leaf buffer that it shares
+# with the second stage, and its clock pin saw 59.5 ps of slew at TT (run 6).
 set unit_regions {
   column1  {u_xbar.g_slice[1].* u_xbar.g_slice[5].*} {u_bank0 0.92 1.18}
   west     {u_ingress.* u_alloc.* u_xbar.u_check.*} 40
@@ -106,7 +108,8 @@ set unit_regions {
   spine3   {u_spine.g_column[3].*} {u_bank3 0.60 1.00}
   spine7   {u_spine.g_half[1].* u_spine.u_return_final.* u_spine.u_hole_final.*} {u_bank7 0.55 0.95}
   east     {u_egress.* u_rtx.*} 40
-  strip    {u_csr.aw_* u_csr.ar_* u_csr.w_* u_csr.*ready_q u_csr.*valid_q u_csr.*resp_q u_csr.rdata_q*} 0
+  strip    {u_csr.aw_* u_csr.ar_* u_csr.w_* u_csr.*ready_q u_csr.*valid_q u_csr.*resp_q u_csr.rdata_q*
+            u_axil_reset.*} 0
 }
 
 # Port buffers
@@ -131,6 +134,12 @@ set clock_delay_cell BUFx12_ASAP7_75t_$flop_threshold
 # leave every input about 100 ps of hold to make up; the delay cells of the regular threshold give
 # twice the delay of a buffer of the same area.
 lappend hold_cells {*}[lmap size {1 2 3 4} {format HB%sxp67_ASAP7_75t_R $size}]
+
+# Hold margin of the ECO
+# The input ports' paths must fall between setup at SS and hold at FF, and sign-off reads their
+# setup about 4 ps below the router's extraction and their hold about 2 ps above it (run 6), so
+# the ECO's balancing of those ends leans to setup.
+set eco_hold_margin 6
 
 # Timing ECO
 # A large ECO round near the banks' corners can leave the router a few violations; further calls
