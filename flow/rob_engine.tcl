@@ -135,12 +135,6 @@ set clock_delay_cell BUFx12_ASAP7_75t_$flop_threshold
 # twice the delay of a buffer of the same area.
 lappend hold_cells {*}[lmap size {1 2 3 4} {format HB%sxp67_ASAP7_75t_R $size}]
 
-# Hold margin of the ECO
-# The input ports' paths must fall between setup at SS and hold at FF, and sign-off reads their
-# setup about 4 ps below the router's extraction and their hold about 2 ps above it (run 6), so
-# the ECO's balancing of those ends leans to setup.
-set eco_hold_margin 6
-
 # Timing ECO
 # A large ECO round near the banks' corners can leave the router a few violations; further calls
 # from the standing wires clear them.
