@@ -431,48 +431,51 @@ The flow derives the outline from the synthesized netlist in the same way. It co
      - 180.00 x 177.12 um
      - 175.66 x 172.80 um
      - 63.1%, as placed
-   * - floorplan stage at 8 lanes
+   * - as built, 8 lanes
      - 180.00 x 166.32 um
      - 175.66 x 162.00 um
-     - 62.3%, planned from synthesis
+     - 62.4%, planned from synthesis
 
-Run 1 measured the bank taller than the estimate because it holds more registers than the table above lists (13,187 against 12,700 at 16 lanes). The runs table records the outline of each run.
+Run 1 measured the bank taller than the estimate because it holds more registers than the table above lists (13,187 against 12,700 at 16 lanes). In the layouts of commit ``b3026cc``, synthesis gives 6,507 um2 of cells (flip-flops at scan-flop area) and the macros take 11,236 um2. With the tap cells, 63% of that needs 161.74 um of core height over the 175.66 um core width (3,253 sites), which rounds up to 162.00 um (75 steps of 2.16 um). The runs table records the outline of each run.
 
-Inside a bank the eight SRAMs stand in one row along the edge away from the spine. Each ``fakeram_256x128`` has its pins on one long edge, on M4, so the macros are paired with their pin edges facing a shared channel. The flow spreads the four pairs over the core width, which makes each pin channel 10.31 um wide. The band between the SRAM row and the pin edge (88.8 um in run 1) holds the lanes, accumulators, read-ahead buffer and result FIFO. The 63% counts the macros, so in run 1 the cells cover only about 41% of the 19,118 um2 left to them. The macros block M1 to M4 only. The shared write data runs along the SRAM row on M6 above the macros, and the read data leaves each pin channel for the band on M5. The bank's pins are on M5 on the spine edge, with the write beat in the west third, the result in the east third, and control and scan in the middle around the clock pin.
+Inside a bank the eight SRAMs stand in one row along the edge away from the spine. Each ``fakeram_256x128`` has its pins on one long edge, on M4, so the macros are paired with their pin edges facing a shared channel. The flow spreads the four pairs over the core width, which makes each pin channel 10.31 um wide. The band between the SRAM row and the pin edge (78.0 um tall as built, 88.8 um in run 1) holds the lanes, accumulators, read-ahead buffer and result FIFO. The 63% counts the macros, so in run 1 the cells cover only about 41% of the 19,118 um2 left to them. The macros block M1 to M4 only. The shared write data runs along the SRAM row on M6 above the macros, and the read data leaves each pin channel for the band on M5. The bank's pins are on M5 on the spine edge, with the write beat in the west third, the result in the east third, and control and scan in the middle around the clock pin.
 
 Die
 ~~~
 
-The die follows from the bank outline, the spine and the aspect ratio. The core holds two bank rows and a spine of at least 111 um, rounded up to 2.16 um, inside a margin of 2.16 um. The width is twice the height, rounded up to the 0.432 um grid. The table gives the die that run 1 measured, with its 16-lane banks.
+The die follows from the bank outline, the spine and the aspect ratio. The core holds two bank rows and a spine of at least 111 um, rounded up to 2.16 um, inside a margin of 2.16 um. The width is twice the height, rounded up to the 0.432 um grid. The table derives the die from the 166.32 um bank. The floorplan of the layouts of commit ``b3026cc`` has this die and core, with the core from x 2.16 to 896.40 and y 2.16 to 447.12.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Arithmetic
-     - Run 1
+     - Value
    * - core height
-     - 2 x 177.12 + 111, rounded up to 2.16 um
-     - 466.56 um
+     - 2 x 166.32 + 111 = 443.64, rounded up to 2.16 um
+     - 444.96 um (206 steps)
    * - spine
-     - 466.56 - 2 x 177.12
+     - 444.96 - 2 x 166.32
      - 112.32 um (416 rows)
    * - height ``H``
-     - 466.56 + 2 x 2.16
-     - 470.88 um
+     - 444.96 + 2 x 2.16
+     - 449.28 um
    * - width ``W``
      - 2 x ``H``, rounded up to the 0.432 um grid
-     - 942.19 um (2,181 steps)
+     - 898.56 um (2,080 steps)
+   * - core width
+     - ``W`` - 2 x 2.16
+     - 894.24 um (16,560 sites)
    * - keep-out
-     - centre at ``W/3`` = 314.06 um from the east corner
-     - x 605.63 to 650.63, y 0 to 45
+     - centre at ``W/3`` = 299.52 um from the east corner
+     - x 576.54 to 621.54, y 0 to 45.00
    * - bank pitch
      - 180.00 + 5.328 (channel)
      - 185.328 um, 429 steps of 0.432 um
 
-At 8 lanes the floorplan stage derives a die of 898.56 x 449.28 um from the 166.32 um bank, with the keep-out at x 576.54 to 621.54, and the spine stays 112.32 um. The first estimate in this plan was 872.86 x 437.4 um, from banks of 181.44 x 162.00 um and a spine of 113.4 um.
+Run 1, with 16-lane banks 177.12 um tall, had a die of 942.19 x 470.88 um. The first estimate in this plan was 872.86 x 437.4 um, from banks of 181.44 x 162.00 um and a spine of 113.4 um.
 
-The banks stand at the bank pitch from the west edge of the core, so every bank's pins land on M5 tracks. The keep-out splits the south row: B4 to B6 stand from the west, and B7 stands one channel east of the keep-out, on the 0.432 um grid. The origins below are those of the 942.19 um die. There the gap from B6 to B7 is 103.4 um and holds the keep-out. It is the one place where two banks stand more than 10 um apart. A channel narrower than 14 um, between two banks or between a bank and the keep-out, holds no rows, because its rows would get no tap cells. Only wires pass through it.
+The banks stand at the bank pitch from the west edge of the core, so every bank's pins land on M5 tracks. The north row stands on the top of the spine at y 280.80 and the south row on the core edge at y 2.16. The keep-out splits the south row. B4 to B6 stand from the west, and B7 stands one channel east of the keep-out, at 621.54 + 5.328 rounded up to the 0.432 um grid. The origins below are the lower-left corners of the placed outlines.
 
 .. list-table::
    :header-rows: 1
@@ -481,20 +484,71 @@ The banks stand at the bank pitch from the west edge of the core, so every bank'
      - Origin x (um)
      - Origin y (um)
      - Orientation
-   * - B0 to B3
-     - 2.16 + 185.328 ``k`` for B\ ``k``
-     - 291.60
-     - mirrored about the horizontal axis
-   * - B4 to B6
-     - 2.16 + 185.328 (``k`` - 4) for B\ ``k``
-     - 2.16
-     - as drawn
+   * - B0
+     - 2.160
+     - 280.800
+     - mirrored about the horizontal axis (FS)
+   * - B1
+     - 187.488
+     - 280.800
+     - mirrored about the horizontal axis (FS)
+   * - B2
+     - 372.816
+     - 280.800
+     - mirrored about the horizontal axis (FS)
+   * - B3
+     - 558.144
+     - 280.800
+     - mirrored about the horizontal axis (FS)
+   * - B4
+     - 2.160
+     - 2.160
+     - as drawn (N)
+   * - B5
+     - 187.488
+     - 2.160
+     - as drawn (N)
+   * - B6
+     - 372.816
+     - 2.160
+     - as drawn (N)
    * - B7
-     - 656.21, one channel east of the keep-out
-     - 2.16
-     - as drawn
+     - 627.264
+     - 2.160
+     - as drawn (N)
 
-The north row ends at x 738.14. The north-east strip beyond it (x 743.47 to 940.03) holds ``rob_csr`` under the AXI4-Lite pins. The rows east of B7 (x 836.21 to 940.03) take the overflow of ``rob_egress`` and ``rob_rtx`` from the east end of the spine.
+A channel narrower than 14 um, between two banks or between a bank and the keep-out, holds no rows, because its rows would get no tap cells. Only wires pass through it. The gap from B6 to B7 is 74.45 um and holds the keep-out. It is the one place where two banks stand more than 10 um apart, and the rows west of the keep-out and above it fill the rest of the gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - x (um)
+     - y (um)
+     - Width (um)
+     - Rows
+   * - B0 to B1, B1 to B2, B2 to B3
+     - 182.16 to 187.49, 367.49 to 372.82, 552.82 to 558.14
+     - 280.80 to 447.12
+     - 5.33
+     - none
+   * - B4 to B5, B5 to B6
+     - 182.16 to 187.49, 367.49 to 372.82
+     - 2.16 to 168.48
+     - 5.33
+     - none
+   * - B6 to the keep-out
+     - 552.82 to 576.54
+     - 2.16 to 45.00
+     - 23.72
+     - yes
+   * - keep-out to B7
+     - 621.54 to 627.26
+     - 2.16 to 45.00
+     - 5.72
+     - none
+
+The north row ends at x 738.14, so the north-east strip from there to the core edge at x 896.40 is 158.26 um wide. South of the spine, B7 ends at x 807.26 and leaves a south-east strip of 89.14 um.
 
 Spine
 ~~~~~
@@ -549,7 +603,7 @@ The wires were given 40% of these tracks, because M2 also serves the pin access 
 Keep-out
 ~~~~~~~~
 
-The die's thermal and process monitor takes 45 x 45 um on the south edge, with its centre a third of the width in from the east corner (x 605.63 to 650.63, y 0 to 45 in run 1). No cells of the engine go there, and no metal of the engine crosses it except M7 signals. The M8 and M9 straps stop at its edges, and B6 and B7 are fed from the straps around it.
+The die's thermal and process monitor takes 45 x 45 um on the south edge, with its centre a third of the width in from the east corner (x 576.54 to 621.54, y 0 to 45.00). No cells of the engine go there, and no metal of the engine crosses it except M7 signals. The M8 and M9 straps stop at its edges, and B6 and B7 are fed from the straps around it.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -563,15 +617,15 @@ Pins and layers
      - Layers
    * - ingress
      - 1,317
-     - west, within the spine (y 179.28 to 291.60 in run 1)
+     - west, within the spine (y 168.48 to 280.80)
      - M4 and M6
    * - egress and retransmit
      - 365
-     - east, within the spine
+     - east, within the spine (y 168.48 to 280.80)
      - M4 and M6
    * - AXI4-Lite
      - 112
-     - north, over the north-east strip
+     - north, over the north-east strip (x 743.47 to 896.40)
      - M5
    * - clocks, resets, scan, test
      - 86
@@ -582,7 +636,7 @@ Pins and layers
      - the bank's spine edge, clock pin at its middle
      - M5
 
-The west edge of the spine has 2,340 M4 and 1,755 M6 tracks, so the ingress pins fit on every other track of each layer. The clock, reset, scan and test pins sit above B2, 0.256 um apart outwards from the clock at the centre, and reach the spine on M7. Partitions route M1 to M6, the engine up to M7, and M8 and M9 carry power only.
+The west edge of the spine has 2,340 M4 and 1,755 M6 tracks, so the ingress pins fit on every other track of each layer. The clock, reset, scan and test pins sit above B2, 0.256 um apart outwards from the clock at the centre, and reach the spine on M7. Partitions route on M2 to M6 and the engine on M2 to M7. M8 and M9 carry power only.
 
 Power grid
 ~~~~~~~~~~
