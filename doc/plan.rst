@@ -40,7 +40,7 @@ Units and sizes
      - hole report queue, 64-bit request generator
      - 2,000
    * - ``rob_csr``
-     - engine, north-east strip
+     - engine, at the west edge of the north-east strip and in the spine below it
      - AXI4-Lite slave and registers in ``clk_axil``, configuration copy and status in ``clk_core``
      - 2,000
    * - clocking, resets, scan
@@ -548,7 +548,45 @@ A channel narrower than 14 um, between two banks or between a bank and the keep-
      - 5.72
      - none
 
-The north row ends at x 738.14, so the north-east strip from there to the core edge at x 896.40 is 158.26 um wide. South of the spine, B7 ends at x 807.26 and leaves a south-east strip of 89.14 um.
+The north row ends at x 738.14, so the north-east strip from there to the core edge at x 896.40 is 158.26 um wide. South of the spine, B7 ends at x 807.26 and leaves a south-east strip of 89.14 um. The two strips take about a tenth of the die and hold little. In the layouts of commit ``b3026cc`` the north-east strip holds 1,565 of the engine's 51,781 cells, 1,459 of them within 20 um of B3, and the south-east strip holds none. The global route of those layouts loads the engine's layers as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Usage
+     - Overflow
+   * - M2
+     - horizontal
+     - 8.47%
+     - 0
+   * - M3
+     - vertical
+     - 4.24%
+     - 0
+   * - M4
+     - horizontal
+     - 17.42%
+     - 0
+   * - M5
+     - vertical
+     - 3.97%
+     - 0
+   * - M6
+     - horizontal
+     - 16.76%
+     - 0
+   * - M7
+     - vertical
+     - 2.15%
+     - 0
+   * - total
+     -
+     - 7.56%
+     - 0
+
+The strips hold little because no unit needs them. Egress and retransmit sit in the last 40 um of the spine beside their pins on the east edge, and of the register block only the AXI4-Lite port registers and reset synchronizer are held in the north-east strip under its pins, while the rest follows its logic toward the spine. The layouts of commit ``b3026cc`` show no pressure to spread into the strips, because global routing ends without overflow on any layer (its tightest spot, at 92%, lies in the spine beside column 2), the router leaves 0 violations, and no east end is short of setup at SS. The worst of them, from ``rtx_ready`` to the retransmit valid register, has +3.9 ps on a path of a port buffer, two gates and 77 ps of hold delay cells, which its input budget limits rather than its length, and no egress end is among the 20 worst ends of ``clk_core``, which reach +10.7 ps.
 
 Spine
 ~~~~~
