@@ -14,7 +14,7 @@ Units and sizes
    * - Unit
      - Level and place
      - Function
-     - Cells (estimate)
+     - Cells, planned
    * - ``rob_ingress``
      - engine, west end of the spine
      - port registers, request and credit registers, link state
@@ -58,7 +58,7 @@ A bank contains ``rob_bank_write`` (input register, window check, beat masks, SR
    :header-rows: 1
 
    * - Bank register group
-     - Flip-flops
+     - Flip-flops, planned
    * - input register (beat, descriptor, valid)
      - 297
    * - shared write data and pair addresses
@@ -80,7 +80,7 @@ A bank contains ``rob_bank_write`` (input register, window check, beat masks, SR
    * - total
      - about 12,700
 
-At 8 lanes the lane pipelines halve and the accumulators keep their 64 FP32 values, and synthesis gives the bank 12,188 registers. The engine totals 8 x 37,000 + 28,500 = 324,500 synthesized cells at 16 lanes. How ``LANES`` was set from the first placement is described under `Cell count`_.
+At 8 lanes the lane pipelines halve and the accumulators keep their 64 FP32 values. Synthesis of commit ``b3026cc`` gives the bank 12,188 registers. The planned total, and how ``LANES`` was set from the first placement, are described under `Cell count`_.
 
 Beats, slots and SRAM
 ---------------------
@@ -357,7 +357,7 @@ A reset of the AXI domain alone returns the AXI port to idle. At its end the reg
      - both at 10 ns
      - 1, 1
 
-Full scan uses ASAP7 scan flip-flops in 40 chains, and no chain crosses a clock domain. The flow swaps every flip-flop for its scan twin after the floorplan and stitches the chains by location after global placement, so each chain follows the placed cells, and keeps the flip-flops of each clock gate together, so a chain seldom hops between gated branches of the tree. The chain lengths below come from the chain reports of the flow at 8 lanes. Clock gates (``ICGx1`` behind ``rob_clock_gate``) take ``scan_en`` on their test enable. The interface gives the chain numbering.
+Full scan uses ASAP7 scan flip-flops in 40 chains, and no chain crosses a clock domain. The flow swaps every flip-flop for its scan twin after the floorplan and stitches the chains by location after global placement, so each chain follows the placed cells, and keeps the flip-flops of each clock gate together, so a chain seldom hops between gated branches of the tree. The chain lengths below come from the chain reports of the layouts of commit ``b3026cc``. Clock gates (``ICGx1`` behind ``rob_clock_gate``) take ``scan_en`` on their test enable. The interface gives the chain numbering.
 
 .. list-table::
    :header-rows: 1
@@ -369,8 +369,8 @@ Full scan uses ASAP7 scan flip-flops in 40 chains, and no chain crosses a clock 
      - the bank's 12,188
      - 3,047
    * - 32 to 38
-     - the engine's 10,463 in ``clk_core``
-     - 1,494 or 1,495
+     - the engine's 10,487 in ``clk_core``
+     - 1,498 or 1,499
    * - 39
      - the engine's 136 in ``clk_axil``
      - 136
@@ -679,7 +679,7 @@ The west edge of the spine has 2,340 M4 and 1,755 M6 tracks, so the ingress pins
 Power grid
 ~~~~~~~~~~
 
-A bank has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The engine's own rows get the same rails and straps. The engine has M8 and M9 straps over the whole die and reaches the bank straps through M7. Bumps are taken as one VDD and one VSS pad of 16 um in every 50 x 50 um square on M9, which gives 17 x 8 = 136 sites of each over the die, less any over the keep-out. After routing, a grid ECO adds straps that carry power alone and move no signal wire: a VDD and VSS pair of M7 straps along each bank's supply-pin centre line, where sign-off draws the bank's power, two more M8 straps of 2 um a net in every 25 um, and two more M9 straps of 3.2 um under the edges of each bump, so that a bump feeds the grid over its whole width (run 6).
+A bank has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The engine's own rows get the same rails and straps. The engine has M8 and M9 straps over the whole die and reaches the bank straps through M7. Bumps are taken as one VDD and one VSS pad of 16 um in every 50 x 50 um square on M9, the partial squares at the north and east edges included. The die holds 18 x 9 = 162 such squares, and one pad of each net falls over the keep-out and is left out, which leaves 161 of each. After routing, a grid ECO adds straps that carry power alone and move no signal wire: a VDD and VSS pair of M7 straps along each bank's supply-pin centre line, where sign-off draws the bank's power, two more M8 straps of 2 um a net in every 25 um, and two more M9 straps of 3.2 um under the edges of each bump, so that a bump feeds the grid over its whole width (run 6).
 
 The specification allows a static IR drop of 3% per rail. In a hierarchy the drops of the two levels add, so the budget is shared out as follows.
 
@@ -703,7 +703,7 @@ The specification allows a static IR drop of 3% per rail. In a hierarchy the dro
      - 3%
      - 18.9 mV
 
-The specification assumes 3 mW for each payload SRAM. The ``fakeram_256x128`` Liberty already gives more, from 1.345 pJ on each clock edge and 128.9 uW of leakage: 2 x 1.345 pJ x 1.5625 GHz + 0.13 mW = 4.33 mW. The grid is sized for 4.33 mW, which is the harder case, and no SRAM power is added on top of the Liberty's in sign-off. At 0.63 V a macro draws 6.9 mA, the eight of a bank 55 mA (38 mA at 3 mW), and the 64 of the engine 440 mA, or about 3.2 mA per VDD bump before any logic. The logic power comes from the sustained workload's activity, and the drop at each level from sign-off IR drop at both levels, recorded in the runs table.
+The specification assumes 3 mW for each payload SRAM. The typical-only ``fakeram_256x128`` Liberty already gives more, from 1.345 pJ on each clock edge and 128.9 uW of leakage (2 x 1.345 pJ x 1.5625 GHz + 0.13 mW = 4.33 mW). The grid is sized for 4.33 mW, which is the harder case, and no SRAM power is added on top of the Liberty's in sign-off. At 0.63 V a macro draws 6.9 mA, the eight of a bank 55 mA (38 mA at 3 mW), and the 64 of the engine 440 mA, or about 2.7 mA per VDD bump before any logic. These SRAM figures, and every IR drop that includes them, are estimates because the view has no SS or FF corner. The logic power comes from the sustained workload's activity, and the drop at each level from sign-off IR drop at both levels, recorded in the runs table.
 
 Clock tree
 ~~~~~~~~~~
@@ -822,9 +822,11 @@ Cell count
 
 The plan gives 8 x 37,000 + 28,500 = 324,500 synthesized cells at 16 lanes. ``LANES`` is the sizing parameter, 16 planned and 8 to 16 accepted. It must divide the 16 elements of a beat, so only 8 and 16 are possible. It is a constant of ``rob_pkg``, because the bank is instantiated without parameter overrides. At 16 lanes a bank drains one beat per cycle, so the engine empties a window after a retransmission at twice the ingress rate. At 8 lanes it only keeps pace.
 
-``LANES`` is set to the value whose total as placed over both levels comes nearest 320,000 cells. The count as placed includes the buffers, clock tree and hold cells that the flow adds, and leaves out taps and fillers, which carry no function (``make count-cells``). Each level's locked ``cells`` (74,000 and 57,000) is twice its own estimate and only guards synthesis.
+``LANES`` is set to the value whose total as placed over both levels comes nearest 320,000 cells. The count as placed is taken after placement and its repair, so it includes the port and repair buffers but not the clock tree or hold cells, and it leaves out taps and fillers, which carry no function (``make count-cells``). Each level's locked ``cells`` (74,000 and 57,000) is twice its own estimate and only guards synthesis.
 
-The first placement (run 1) counted 386,316 cells over both levels at 16 lanes, 21% over 320,000. A lane took about 1,290 cells at 16 lanes and 1,570 at 8 in its own synthesis, so 8 lanes take about 8,000 cells off each bank and bring the estimate to about 322,000. ``LANES`` is therefore 8. A bank then drains 0.5 beat per cycle, which keeps pace with ingress but leaves no headroom after a retransmission. The sustained workload of the testbench still reaches ``ingress_rate_pct`` 99.53 at ``N`` = 8, and the one-bank run measures a drain rate of 0.500.
+The first placement (run 1) counted 386,316 cells over both levels at 16 lanes, 21% over 320,000. A lane took about 1,290 cells at 16 lanes and 1,570 at 8 in its own synthesis, so 8 lanes take about 8,000 cells off each bank and bring the estimate to about 322,000. ``LANES`` is therefore 8. A bank then drains 0.5 beat per cycle, which keeps pace with ingress but leaves no headroom after a retransmission. The sustained workload of the testbench still reached ``ingress_rate_pct`` 99.53 at ``N`` = 8 in run 1, and the one-bank run measured a drain rate of 0.500.
+
+At 8 lanes, run 6 counts 323,574 cells as placed over both levels, 1.1% over 320,000. Its final layouts hold 346,155, because the clock tree and the hold and timing repair that follow placement add about 22,600 cells. Synthesis counts below leave out the SRAM macros and the bank instances.
 
 .. list-table::
    :header-rows: 1
@@ -837,16 +839,19 @@ The first placement (run 1) counted 386,316 cells over both levels at 16 lanes, 
      - 41,359 (run 1)
    * - bank, synthesized, 8 lanes
      -
-     - 32,992 (synthesis at 8 lanes)
+     - 33,114 (commit ``b3026cc``)
    * - engine level, synthesized
      - 28,500
-     - 26,979 (run 1, crossbar at the centre)
+     - 26,979 (run 1, crossbar at the centre), 31,084 (commit ``b3026cc``)
    * - both levels, as placed, 16 lanes
      - 320,000 (target)
      - 386,316 (run 1)
    * - both levels, as placed, 8 lanes
      - about 322,000, from run 1
-     - not yet counted in a recorded run
+     - 323,574 (run 6)
+   * - both levels, final layouts, 8 lanes
+     -
+     - 346,155 (run 6), 341,357 (layouts of commit ``b3026cc``, 51,781 + 8 x 36,197)
 
 Sign-off names
 --------------
