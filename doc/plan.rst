@@ -793,7 +793,7 @@ Each estimate is a sum of gate and wire delays by hand, and every SRAM figure re
 Bank port budgets
 ~~~~~~~~~~~~~~~~~
 
-Every bank input is driven from an engine register in the spine, and every bank output is captured by one. The worst input is the beat from the output register of column 3 at the centre to B3 or B7. The worst output leg is from a bank pin to its tap register in the spine, at most 150 um. The budgets count from the mean clock arrival at the port registers, which the engine tree matches at both levels. Each output is loaded with 20 fF, the engine's wire to its first repeater or spine register: run 3 measured 18.4 fF on a result pin, where the first bank build, loaded with 5 fF, had left a 297 ps slew at the pin.
+Every bank input is driven from an engine register in the spine, and every bank output is captured by one. The worst input is the beat from the output register of column 3 at the centre to B3 or B7. The worst output leg is from a bank pin to its tap register in the spine, at most 150 um. The budgets count from the mean clock arrival at the port registers, which the engine tree matches at both levels. Each output is loaded with 20 fF, the engine's wire to its first repeater or spine register. Run 3 measured 18.4 fF on a result pin, and the first bank build, loaded with 5 fF, had left a 297 ps slew there.
 
 .. list-table::
    :header-rows: 1
@@ -810,9 +810,13 @@ Every bank input is driven from an engine register in the spine, and every bank 
      - 400 ps
      - 68 (150 um) + 25 (merge gate) derated to 98, + 38 + 19 + 19 = 174 ps, 226 ps margin
      - 240 ps left, needs 99 (clock to output) + 42 (register to pin) + 19 = 160 ps, 80 ps margin
-   * - inputs and outputs, minimum delay
+   * - inputs, minimum delay
+     - 25 ps
+     - the spine register's clock to output, at least 26.8 ps at FF for SDFHx1, less 5%
+     - hold is fixed in the bank
+   * - outputs, minimum delay
      - 0 ps
-     - hold is fixed on each side
+     - hold is fixed in the engine
      -
 
 These are the budgets of the bank's own constraints and of ``signoff/rob_bank.toml``. The budgets of the engine's ports are the specification's, and the integration notes list them.
