@@ -74,17 +74,17 @@ A count above zero is therefore owed a credit, since a count in cycle ``t`` alre
 
 The engine drops a beat, and counts it in ``DROP_INGRESS``, when ``ing_valid[p]`` is high in a cycle for which port ``p`` holds no credit, or when the beat's bank differs from the bank that the credit names. Beats presented while ``ing_link_up`` is 0 are dropped without being counted. A credit that is not used is lost without effect.
 
-``ing_link_up`` is 0 while the core domain is in reset and until the engine is enabled (``CONTROL``). While it is 0 every ``ing_credit`` bit is 0 and beats are dropped. When ``ing_link_up`` falls the port discards its credits and request counts; it reports its queues again once the link rises.
+``ing_link_up`` is 0 while the core domain is in reset and until the engine is enabled (``CONTROL``). While it is 0 every ``ing_credit`` bit is 0 and beats are dropped. When ``ing_link_up`` falls, the port discards its credits and request counts. It reports its queues again once the link rises.
 
 Window and slots
 ----------------
 
 ``B`` is the next sequence that egress will send. It starts at ``BASE_SEQ`` when the engine is enabled. A beat is accepted into the window when all of the following hold, and is otherwise dropped and counted in ``DROP_BANK``:
 
-- its sequence ``q`` satisfies ``(q - B) mod 2^28 < 64``;
-- its contributor is below the group size ``N``;
-- the slot (contributor, sequence) does not yet hold this beat index;
-- the sequence is not yet complete.
+- its sequence ``q`` satisfies ``(q - B) mod 2^28 < 64``
+- its contributor is below the group size ``N``
+- the slot (contributor, sequence) does not yet hold this beat index
+- the sequence is not yet complete
 
 A slot is complete when all 16 beats of its packet have been accepted. A sequence is complete when the slots of contributors 0 to ``N-1`` are complete. Beats of one packet may arrive in any order, interleaved with other packets and on any port. The first copy of a beat is kept and later copies are dropped, so a duplicate before, during or after the reduction of its sequence changes no result.
 
@@ -159,7 +159,7 @@ Timeouts and retransmit requests
      - in
      - The control-packet injector takes the request
 
-``rtx_valid`` and ``rtx_ready`` follow the valid and ready rule of AXI: a request is transferred at a rising edge where both are high, and once ``rtx_valid`` is high it and ``rtx_data`` stay unchanged until that edge.
+``rtx_valid`` and ``rtx_ready`` follow the valid and ready rule of AXI. A request is transferred at a rising edge where both are high, and once ``rtx_valid`` is high it and ``rtx_data`` stay unchanged until that edge.
 
 After every transfer ``rtx_valid`` is low for at least one cycle, so the port carries at most one request every two cycles. The engine loads its request register only while ``rtx_valid`` is low, and ``rtx_ready`` reaches no register but ``rtx_valid``. Requests are rare, one per expired sequence, and the 8-entry report queue behind the port absorbs a burst.
 
@@ -271,7 +271,7 @@ When a write and a read of the same register are accepted in the same cycle, the
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
 
-A reset of the core domain alone empties the engine: held beats, results, queued hole reports, egress credits, ``SEEN_SEQ`` and the counters are lost, and both link-up outputs fall. The registers keep their values. At the end of the reset the core copy is loaded from the registers, so an engine that was enabled starts again at ``BASE_SEQ`` without any register access. A retransmit request that was presented and not yet transferred is withdrawn.
+A reset of the core domain alone empties the engine. Held beats, results, queued hole reports, egress credits, ``SEEN_SEQ`` and the counters are lost, and both link-up outputs fall. The registers keep their values. At the end of the reset the core copy is loaded from the registers, so an engine that was enabled starts again at ``BASE_SEQ`` without any register access. A retransmit request that was presented and not yet transferred is withdrawn.
 
 A reset of the AXI domain alone returns the AXI port to idle. A transaction in progress is lost, as the master is reset with it, and so is a register write that was not applied, because the registers reload from the core copy. At the end of the reset the registers load back from the core copy, so software reads the configuration in use, and traffic continues unchanged.
 
