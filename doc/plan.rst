@@ -3,7 +3,7 @@ Bangweulu-ROB design plan
 
 Bangweulu-ROB collects the packets that up to eight contributors send for one reduction group, puts them back in order and sums them. Four ingress ports each deliver one 256-bit beat per cycle. A 4-to-8 crossbar at the centre of the engine writes every beat into bank ``sequence mod 8``, where it waits in SRAM until every contributor of its sequence has arrived. The bank then adds the sequence in ascending contributor order in FP32, rounds the sum to BF16 and keeps the result until the egress sequencer sends it to the replication stage, strictly in sequence order. A sequence that is still incomplete when its timer expires is reported to the retransmit generator, which asks the contributors to send it again.
 
-The engine is built in ASAP7 for 1.5625 GHz (640 ps) at SS, 0.63 V, 100 C. It has two levels, the engine ``rob_engine`` and eight copies of one hardened partition, ``rob_bank``. What you see at the ports and registers is specified in Bangweulu-ROB interface. This plan describes how the engine is built, where it is placed and how its sizes and margins follow. Every fix of the Bangweulu-ROB design review is written into it.
+The engine is built in ASAP7 for 1.5625 GHz (640 ps) at SS, 0.63 V, 100 C. It has two levels, the engine ``rob_engine`` and eight copies of one hardened partition, ``rob_bank``. What you see at the ports and registers is specified in Bangweulu-ROB interface, and every fix of the Bangweulu-ROB design review is written into this plan.
 
 Units and sizes
 ---------------
