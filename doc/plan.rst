@@ -3,7 +3,7 @@ Bangweulu-ROB design plan
 
 Bangweulu-ROB collects the packets that up to eight contributors send for one reduction group, puts them back in order and sums them. Four ingress ports each deliver one 256-bit beat per cycle. A 4-to-8 crossbar at the centre of the engine writes every beat into bank ``sequence mod 8``, where it waits in SRAM until every contributor of its sequence has arrived. The bank then adds the sequence in ascending contributor order in FP32, rounds the sum to BF16 and keeps the result until the egress sequencer sends it to the replication stage, strictly in sequence order. A sequence that is still incomplete when its timer expires is reported to the retransmit generator, which asks the contributors to send it again.
 
-The engine is built in ASAP7 for 1.5625 GHz (640 ps) at SS, 0.63 V, 100 C. It has two levels, the engine ``rob_engine`` and eight copies of one hardened partition, ``rob_bank``. What you see at the ports and registers is specified in Bangweulu-ROB interface. This plan describes how the engine is built, where it is placed and how its sizes and margins follow. Every fix of the Bangweulu-ROB design review is written into it.
+The engine is built in ASAP7 for 1.5625 GHz (640 ps) at SS, 0.63 V, 100 C. It has two levels, the engine ``rob_engine`` and eight copies of one hardened partition, ``rob_bank``. What you see at the ports and registers is specified in Bangweulu-ROB interface, and every fix of the Bangweulu-ROB design review is written into this plan.
 
 Units and sizes
 ---------------
@@ -14,7 +14,7 @@ Units and sizes
    * - Unit
      - Level and place
      - Function
-     - Cells (estimate)
+     - Cells, planned
    * - ``rob_ingress``
      - engine, west end of the spine
      - port registers, request and credit registers, link state
@@ -40,7 +40,7 @@ Units and sizes
      - hole report queue, 64-bit request generator
      - 2,000
    * - ``rob_csr``
-     - engine, north-east strip
+     - engine, at the west edge of the north-east strip and in the spine below it
      - AXI4-Lite slave and registers in ``clk_axil``, configuration copy and status in ``clk_core``
      - 2,000
    * - clocking, resets, scan
@@ -58,7 +58,7 @@ A bank contains ``rob_bank_write`` (input register, window check, beat masks, SR
    :header-rows: 1
 
    * - Bank register group
-     - Flip-flops
+     - Flip-flops, planned
    * - input register (beat, descriptor, valid)
      - 297
    * - shared write data and pair addresses
@@ -80,7 +80,7 @@ A bank contains ``rob_bank_write`` (input register, window check, beat masks, SR
    * - total
      - about 12,700
 
-At 8 lanes the lane pipelines halve and the accumulators keep their 64 FP32 values, and synthesis gives the bank 12,188 registers. The engine totals 8 x 37,000 + 28,500 = 324,500 synthesized cells at 16 lanes. How ``LANES`` was set from the first placement is described under `Cell count`_.
+At 8 lanes the lane pipelines halve and the accumulators keep their 64 FP32 values. Synthesis of commit ``b3026cc`` gives the bank 12,188 registers. The planned total, and how ``LANES`` was set from the first placement, are described under `Cell count`_.
 
 Beats, slots and SRAM
 ---------------------
@@ -357,7 +357,7 @@ A reset of the AXI domain alone returns the AXI port to idle. At its end the reg
      - both at 10 ns
      - 1, 1
 
-Full scan uses ASAP7 scan flip-flops in 40 chains, and no chain crosses a clock domain. The flow swaps every flip-flop for its scan twin after the floorplan and stitches the chains by location after global placement, so each chain follows the placed cells, and keeps the flip-flops of each clock gate together, so a chain seldom hops between gated branches of the tree. The chain lengths below come from the chain reports of the flow at 8 lanes. Clock gates (``ICGx1`` behind ``rob_clock_gate``) take ``scan_en`` on their test enable. The interface gives the chain numbering.
+Full scan uses ASAP7 scan flip-flops in 40 chains, and no chain crosses a clock domain. The flow swaps every flip-flop for its scan twin after the floorplan and stitches the chains by location after global placement, so each chain follows the placed cells, and keeps the flip-flops of each clock gate together, so a chain seldom hops between gated branches of the tree. The chain lengths below come from the chain reports of the layouts of commit ``b3026cc``. Clock gates (``ICGx1`` behind ``rob_clock_gate``) take ``scan_en`` on their test enable. The interface gives the chain numbering.
 
 .. list-table::
    :header-rows: 1
@@ -369,8 +369,8 @@ Full scan uses ASAP7 scan flip-flops in 40 chains, and no chain crosses a clock 
      - the bank's 12,188
      - 3,047
    * - 32 to 38
-     - the engine's 10,463 in ``clk_core``
-     - 1,494 or 1,495
+     - the engine's 10,487 in ``clk_core``
+     - 1,498 or 1,499
    * - 39
      - the engine's 136 in ``clk_axil``
      - 136
@@ -431,48 +431,51 @@ The flow derives the outline from the synthesized netlist in the same way. It co
      - 180.00 x 177.12 um
      - 175.66 x 172.80 um
      - 63.1%, as placed
-   * - floorplan stage at 8 lanes
+   * - as built, 8 lanes
      - 180.00 x 166.32 um
      - 175.66 x 162.00 um
-     - 62.3%, planned from synthesis
+     - 62.4%, planned from synthesis
 
-Run 1 measured the bank taller than the estimate because it holds more registers than the table above lists (13,187 against 12,700 at 16 lanes). The runs table records the outline of each run.
+Run 1 measured the bank taller than the estimate because it holds more registers than the table above lists (13,187 against 12,700 at 16 lanes). In the layouts of commit ``b3026cc``, synthesis gives 6,507 um2 of cells (flip-flops at scan-flop area) and the macros take 11,236 um2. With the tap cells, 63% of that needs 161.74 um of core height over the 175.66 um core width (3,253 sites), which rounds up to 162.00 um (75 steps of 2.16 um). The runs table records the outline of each run.
 
-Inside a bank the eight SRAMs stand in one row along the edge away from the spine. Each ``fakeram_256x128`` has its pins on one long edge, on M4, so the macros are paired with their pin edges facing a shared channel. The flow spreads the four pairs over the core width, which makes each pin channel 10.31 um wide. The band between the SRAM row and the pin edge (88.8 um in run 1) holds the lanes, accumulators, read-ahead buffer and result FIFO. The 63% counts the macros, so in run 1 the cells cover only about 41% of the 19,118 um2 left to them. The macros block M1 to M4 only. The shared write data runs along the SRAM row on M6 above the macros, and the read data leaves each pin channel for the band on M5. The bank's pins are on M5 on the spine edge, with the write beat in the west third, the result in the east third, and control and scan in the middle around the clock pin.
+Inside a bank the eight SRAMs stand in one row along the edge away from the spine. Each ``fakeram_256x128`` has its pins on one long edge, on M4, so the macros are paired with their pin edges facing a shared channel. The flow spreads the four pairs over the core width, which makes each pin channel 10.31 um wide. The band between the SRAM row and the pin edge (78.0 um tall as built, 88.8 um in run 1) holds the lanes, accumulators, read-ahead buffer and result FIFO. The 63% counts the macros, so in run 1 the cells cover only about 41% of the 19,118 um2 left to them. The macros block M1 to M4 only. The shared write data runs along the SRAM row on M6 above the macros, and the read data leaves each pin channel for the band on M5. The bank's pins are on M5 on the spine edge, with the write beat in the west third, the result in the east third, and control and scan in the middle around the clock pin.
 
 Die
 ~~~
 
-The die follows from the bank outline, the spine and the aspect ratio. The core holds two bank rows and a spine of at least 111 um, rounded up to 2.16 um, inside a margin of 2.16 um. The width is twice the height, rounded up to the 0.432 um grid. The table gives the die that run 1 measured, with its 16-lane banks.
+The die follows from the bank outline, the spine and the aspect ratio. The core holds two bank rows and a spine of at least 111 um, rounded up to 2.16 um, inside a margin of 2.16 um. The width is twice the height, rounded up to the 0.432 um grid. The table derives the die from the 166.32 um bank. The floorplan of the layouts of commit ``b3026cc`` has this die and core, with the core from x 2.16 to 896.40 and y 2.16 to 447.12.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Arithmetic
-     - Run 1
+     - Value
    * - core height
-     - 2 x 177.12 + 111, rounded up to 2.16 um
-     - 466.56 um
+     - 2 x 166.32 + 111 = 443.64, rounded up to 2.16 um
+     - 444.96 um (206 steps)
    * - spine
-     - 466.56 - 2 x 177.12
+     - 444.96 - 2 x 166.32
      - 112.32 um (416 rows)
    * - height ``H``
-     - 466.56 + 2 x 2.16
-     - 470.88 um
+     - 444.96 + 2 x 2.16
+     - 449.28 um
    * - width ``W``
      - 2 x ``H``, rounded up to the 0.432 um grid
-     - 942.19 um (2,181 steps)
+     - 898.56 um (2,080 steps)
+   * - core width
+     - ``W`` - 2 x 2.16
+     - 894.24 um (16,560 sites)
    * - keep-out
-     - centre at ``W/3`` = 314.06 um from the east corner
-     - x 605.63 to 650.63, y 0 to 45
+     - centre at ``W/3`` = 299.52 um from the east corner
+     - x 576.54 to 621.54, y 0 to 45.00
    * - bank pitch
      - 180.00 + 5.328 (channel)
      - 185.328 um, 429 steps of 0.432 um
 
-At 8 lanes the floorplan stage derives a die of 898.56 x 449.28 um from the 166.32 um bank, with the keep-out at x 576.54 to 621.54, and the spine stays 112.32 um. The first estimate in this plan was 872.86 x 437.4 um, from banks of 181.44 x 162.00 um and a spine of 113.4 um.
+Run 1, with 16-lane banks 177.12 um tall, had a die of 942.19 x 470.88 um. The first estimate in this plan was 872.86 x 437.4 um, from banks of 181.44 x 162.00 um and a spine of 113.4 um.
 
-The banks stand at the bank pitch from the west edge of the core, so every bank's pins land on M5 tracks. The keep-out splits the south row: B4 to B6 stand from the west, and B7 stands one channel east of the keep-out, on the 0.432 um grid. The origins below are those of the 942.19 um die. There the gap from B6 to B7 is 103.4 um and holds the keep-out. It is the one place where two banks stand more than 10 um apart. A channel narrower than 14 um, between two banks or between a bank and the keep-out, holds no rows, because its rows would get no tap cells. Only wires pass through it.
+The banks stand at the bank pitch from the west edge of the core, so every bank's pins land on M5 tracks. The north row stands on the top of the spine at y 280.80 and the south row on the core edge at y 2.16. The keep-out splits the south row. B4 to B6 stand from the west, and B7 stands one channel east of the keep-out, at 621.54 + 5.328 rounded up to the 0.432 um grid. The origins below are the lower-left corners of the placed outlines.
 
 .. list-table::
    :header-rows: 1
@@ -481,20 +484,109 @@ The banks stand at the bank pitch from the west edge of the core, so every bank'
      - Origin x (um)
      - Origin y (um)
      - Orientation
-   * - B0 to B3
-     - 2.16 + 185.328 ``k`` for B\ ``k``
-     - 291.60
-     - mirrored about the horizontal axis
-   * - B4 to B6
-     - 2.16 + 185.328 (``k`` - 4) for B\ ``k``
-     - 2.16
-     - as drawn
+   * - B0
+     - 2.160
+     - 280.800
+     - mirrored about the horizontal axis (FS)
+   * - B1
+     - 187.488
+     - 280.800
+     - mirrored about the horizontal axis (FS)
+   * - B2
+     - 372.816
+     - 280.800
+     - mirrored about the horizontal axis (FS)
+   * - B3
+     - 558.144
+     - 280.800
+     - mirrored about the horizontal axis (FS)
+   * - B4
+     - 2.160
+     - 2.160
+     - as drawn (N)
+   * - B5
+     - 187.488
+     - 2.160
+     - as drawn (N)
+   * - B6
+     - 372.816
+     - 2.160
+     - as drawn (N)
    * - B7
-     - 656.21, one channel east of the keep-out
-     - 2.16
-     - as drawn
+     - 627.264
+     - 2.160
+     - as drawn (N)
 
-The north row ends at x 738.14. The north-east strip beyond it (x 743.47 to 940.03) holds ``rob_csr`` under the AXI4-Lite pins. The rows east of B7 (x 836.21 to 940.03) take the overflow of ``rob_egress`` and ``rob_rtx`` from the east end of the spine.
+A channel narrower than 14 um, between two banks or between a bank and the keep-out, holds no rows, because its rows would get no tap cells. Only wires pass through it. The gap from B6 to B7 is 74.45 um and holds the keep-out. It is the one place where two banks stand more than 10 um apart, and the rows west of the keep-out and above it fill the rest of the gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - x (um)
+     - y (um)
+     - Width (um)
+     - Rows
+   * - B0 to B1, B1 to B2, B2 to B3
+     - 182.16 to 187.49, 367.49 to 372.82, 552.82 to 558.14
+     - 280.80 to 447.12
+     - 5.33
+     - none
+   * - B4 to B5, B5 to B6
+     - 182.16 to 187.49, 367.49 to 372.82
+     - 2.16 to 168.48
+     - 5.33
+     - none
+   * - B6 to the keep-out
+     - 552.82 to 576.54
+     - 2.16 to 45.00
+     - 23.72
+     - yes
+   * - keep-out to B7
+     - 621.54 to 627.26
+     - 2.16 to 45.00
+     - 5.72
+     - none
+
+The north row ends at x 738.14, so the north-east strip from there to the core edge at x 896.40 is 158.26 um wide. South of the spine, B7 ends at x 807.26 and leaves a south-east strip of 89.14 um. The two strips take about a tenth of the die and hold little. In the layouts of commit ``b3026cc`` the north-east strip holds 1,565 of the engine's 51,781 cells, 1,459 of them within 20 um of B3, and the south-east strip holds none. The global route of those layouts loads the engine's layers as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Usage
+     - Overflow
+   * - M2
+     - horizontal
+     - 8.47%
+     - 0
+   * - M3
+     - vertical
+     - 4.24%
+     - 0
+   * - M4
+     - horizontal
+     - 17.42%
+     - 0
+   * - M5
+     - vertical
+     - 3.97%
+     - 0
+   * - M6
+     - horizontal
+     - 16.76%
+     - 0
+   * - M7
+     - vertical
+     - 2.15%
+     - 0
+   * - total
+     -
+     - 7.56%
+     - 0
+
+The strips hold little because no unit needs them. Egress and retransmit sit in the last 40 um of the spine beside their pins on the east edge, and of the register block only the AXI4-Lite port registers and reset synchronizer are held in the north-east strip under its pins, while the rest follows its logic toward the spine. The layouts of commit ``b3026cc`` show no pressure to spread into the strips, because global routing ends without overflow on any layer (its tightest spot, at 92%, lies in the spine beside column 2), the router leaves 0 violations, and no east end is short of setup at SS. The worst of them, from ``rtx_ready`` to the retransmit valid register, has +3.9 ps on a path of a port buffer, two gates and 77 ps of hold delay cells, which its input budget limits rather than its length, and no egress end is among the 20 worst ends of ``clk_core``, which reach +10.7 ps.
 
 Spine
 ~~~~~
@@ -549,7 +641,7 @@ The wires were given 40% of these tracks, because M2 also serves the pin access 
 Keep-out
 ~~~~~~~~
 
-The die's thermal and process monitor takes 45 x 45 um on the south edge, with its centre a third of the width in from the east corner (x 605.63 to 650.63, y 0 to 45 in run 1). No cells of the engine go there, and no metal of the engine crosses it except M7 signals. The M8 and M9 straps stop at its edges, and B6 and B7 are fed from the straps around it.
+The die's thermal and process monitor takes 45 x 45 um on the south edge, with its centre a third of the width in from the east corner (x 576.54 to 621.54, y 0 to 45.00). No cells of the engine go there, and no metal of the engine crosses it except M7 signals. The M8 and M9 straps stop at its edges, and B6 and B7 are fed from the straps around it.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -563,15 +655,15 @@ Pins and layers
      - Layers
    * - ingress
      - 1,317
-     - west, within the spine (y 179.28 to 291.60 in run 1)
+     - west, within the spine (y 168.48 to 280.80)
      - M4 and M6
    * - egress and retransmit
      - 365
-     - east, within the spine
+     - east, within the spine (y 168.48 to 280.80)
      - M4 and M6
    * - AXI4-Lite
      - 112
-     - north, over the north-east strip
+     - north, over the north-east strip (x 743.47 to 896.40)
      - M5
    * - clocks, resets, scan, test
      - 86
@@ -582,12 +674,12 @@ Pins and layers
      - the bank's spine edge, clock pin at its middle
      - M5
 
-The west edge of the spine has 2,340 M4 and 1,755 M6 tracks, so the ingress pins fit on every other track of each layer. The clock, reset, scan and test pins sit above B2, 0.256 um apart outwards from the clock at the centre, and reach the spine on M7. Partitions route M1 to M6, the engine up to M7, and M8 and M9 carry power only.
+The west edge of the spine has 2,340 M4 and 1,755 M6 tracks, so the ingress pins fit on every other track of each layer. The clock, reset, scan and test pins sit above B2, 0.256 um apart outwards from the clock at the centre, and reach the spine on M7. Partitions route on M2 to M6 and the engine on M2 to M7. M8 and M9 carry power only.
 
 Power grid
 ~~~~~~~~~~
 
-A bank has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The engine's own rows get the same rails and straps. The engine has M8 and M9 straps over the whole die and reaches the bank straps through M7. Bumps are taken as one VDD and one VSS pad of 16 um in every 50 x 50 um square on M9, which gives 17 x 8 = 136 sites of each over the die, less any over the keep-out. After routing, a grid ECO adds straps that carry power alone and move no signal wire: a VDD and VSS pair of M7 straps along each bank's supply-pin centre line, where sign-off draws the bank's power, two more M8 straps of 2 um a net in every 25 um, and two more M9 straps of 3.2 um under the edges of each bump, so that a bump feeds the grid over its whole width (run 6).
+A bank has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The engine's own rows get the same rails and straps. The engine has M8 and M9 straps over the whole die and reaches the bank straps through M7. Bumps are taken as one VDD and one VSS pad of 16 um in every 50 x 50 um square on M9, the partial squares at the north and east edges included. The die holds 18 x 9 = 162 such squares, and one pad of each net falls over the keep-out and is left out, which leaves 161 of each. After routing, a grid ECO adds straps that carry power alone and move no signal wire: a VDD and VSS pair of M7 straps along each bank's supply-pin centre line, where sign-off draws the bank's power, two more M8 straps of 2 um a net in every 25 um, and two more M9 straps of 3.2 um under the edges of each bump, so that a bump feeds the grid over its whole width (run 6).
 
 The specification allows a static IR drop of 3% per rail. In a hierarchy the drops of the two levels add, so the budget is shared out as follows.
 
@@ -611,7 +703,7 @@ The specification allows a static IR drop of 3% per rail. In a hierarchy the dro
      - 3%
      - 18.9 mV
 
-The specification assumes 3 mW for each payload SRAM. The ``fakeram_256x128`` Liberty already gives more, from 1.345 pJ on each clock edge and 128.9 uW of leakage: 2 x 1.345 pJ x 1.5625 GHz + 0.13 mW = 4.33 mW. The grid is sized for 4.33 mW, which is the harder case, and no SRAM power is added on top of the Liberty's in sign-off. At 0.63 V a macro draws 6.9 mA, the eight of a bank 55 mA (38 mA at 3 mW), and the 64 of the engine 440 mA, or about 3.2 mA per VDD bump before any logic. The logic power comes from the sustained workload's activity, and the drop at each level from sign-off IR drop at both levels, recorded in the runs table.
+The specification assumes 3 mW for each payload SRAM. The typical-only ``fakeram_256x128`` Liberty already gives more, from 1.345 pJ on each clock edge and 128.9 uW of leakage (2 x 1.345 pJ x 1.5625 GHz + 0.13 mW = 4.33 mW). The grid is sized for 4.33 mW, which is the harder case, and no SRAM power is added on top of the Liberty's in sign-off. At 0.63 V a macro draws 6.9 mA, the eight of a bank 55 mA (38 mA at 3 mW), and the 64 of the engine 440 mA, or about 2.7 mA per VDD bump before any logic. These SRAM figures, and every IR drop that includes them, are estimates because the view has no SS or FF corner. The logic power comes from the sustained workload's activity, and the drop at each level from sign-off IR drop at both levels, recorded in the runs table.
 
 Clock tree
 ~~~~~~~~~~
@@ -701,7 +793,7 @@ Each estimate is a sum of gate and wire delays by hand, and every SRAM figure re
 Bank port budgets
 ~~~~~~~~~~~~~~~~~
 
-Every bank input is driven from an engine register in the spine, and every bank output is captured by one. The worst input is the beat from the output register of column 3 at the centre to B3 or B7. The worst output leg is from a bank pin to its tap register in the spine, at most 150 um. The budgets count from the mean clock arrival at the port registers, which the engine tree matches at both levels. Each output is loaded with 20 fF, the engine's wire to its first repeater or spine register: run 3 measured 18.4 fF on a result pin, where the first bank build, loaded with 5 fF, had left a 297 ps slew at the pin.
+Every bank input is driven from an engine register in the spine, and every bank output is captured by one. The worst input is the beat from the output register of column 3 at the centre to B3 or B7. The worst output leg is from a bank pin to its tap register in the spine, at most 150 um. The budgets count from the mean clock arrival at the port registers, which the engine tree matches at both levels. Each output is loaded with 20 fF, the engine's wire to its first repeater or spine register. Run 3 measured 18.4 fF on a result pin, and the first bank build, loaded with 5 fF, had left a 297 ps slew there.
 
 .. list-table::
    :header-rows: 1
@@ -718,9 +810,13 @@ Every bank input is driven from an engine register in the spine, and every bank 
      - 400 ps
      - 68 (150 um) + 25 (merge gate) derated to 98, + 38 + 19 + 19 = 174 ps, 226 ps margin
      - 240 ps left, needs 99 (clock to output) + 42 (register to pin) + 19 = 160 ps, 80 ps margin
-   * - inputs and outputs, minimum delay
+   * - inputs, minimum delay
+     - 25 ps
+     - the spine register's clock to output, at least 26.8 ps at FF for SDFHx1, less 5%
+     - hold is fixed in the bank
+   * - outputs, minimum delay
      - 0 ps
-     - hold is fixed on each side
+     - hold is fixed in the engine
      -
 
 These are the budgets of the bank's own constraints and of ``signoff/rob_bank.toml``. The budgets of the engine's ports are the specification's, and the integration notes list them.
@@ -730,9 +826,11 @@ Cell count
 
 The plan gives 8 x 37,000 + 28,500 = 324,500 synthesized cells at 16 lanes. ``LANES`` is the sizing parameter, 16 planned and 8 to 16 accepted. It must divide the 16 elements of a beat, so only 8 and 16 are possible. It is a constant of ``rob_pkg``, because the bank is instantiated without parameter overrides. At 16 lanes a bank drains one beat per cycle, so the engine empties a window after a retransmission at twice the ingress rate. At 8 lanes it only keeps pace.
 
-``LANES`` is set to the value whose total as placed over both levels comes nearest 320,000 cells. The count as placed includes the buffers, clock tree and hold cells that the flow adds, and leaves out taps and fillers, which carry no function (``make count-cells``). Each level's locked ``cells`` (74,000 and 57,000) is twice its own estimate and only guards synthesis.
+``LANES`` is set to the value whose total as placed over both levels comes nearest 320,000 cells. The count as placed is taken after placement and its repair, so it includes the port and repair buffers but not the clock tree or hold cells, and it leaves out taps and fillers, which carry no function (``make count-cells``). Each level's locked ``cells`` (74,000 and 57,000) is twice its own estimate and only guards synthesis.
 
-The first placement (run 1) counted 386,316 cells over both levels at 16 lanes, 21% over 320,000. A lane took about 1,290 cells at 16 lanes and 1,570 at 8 in its own synthesis, so 8 lanes take about 8,000 cells off each bank and bring the estimate to about 322,000. ``LANES`` is therefore 8. A bank then drains 0.5 beat per cycle, which keeps pace with ingress but leaves no headroom after a retransmission. The sustained workload of the testbench still reaches ``ingress_rate_pct`` 99.53 at ``N`` = 8, and the one-bank run measures a drain rate of 0.500.
+The first placement (run 1) counted 386,316 cells over both levels at 16 lanes, 21% over 320,000. A lane took about 1,290 cells at 16 lanes and 1,570 at 8 in its own synthesis, so 8 lanes take about 8,000 cells off each bank and bring the estimate to about 322,000. ``LANES`` is therefore 8. A bank then drains 0.5 beat per cycle, which keeps pace with ingress but leaves no headroom after a retransmission. The sustained workload of the testbench still reached ``ingress_rate_pct`` 99.53 at ``N`` = 8 in run 1, and the one-bank run measured a drain rate of 0.500.
+
+At 8 lanes, run 6 counts 323,574 cells as placed over both levels, 1.1% over 320,000. Its final layouts hold 346,155, because the clock tree and the hold and timing repair that follow placement add about 22,600 cells. Synthesis counts below leave out the SRAM macros and the bank instances.
 
 .. list-table::
    :header-rows: 1
@@ -745,16 +843,19 @@ The first placement (run 1) counted 386,316 cells over both levels at 16 lanes, 
      - 41,359 (run 1)
    * - bank, synthesized, 8 lanes
      -
-     - 32,992 (synthesis at 8 lanes)
+     - 33,114 (commit ``b3026cc``)
    * - engine level, synthesized
      - 28,500
-     - 26,979 (run 1, crossbar at the centre)
+     - 26,979 (run 1, crossbar at the centre), 31,084 (commit ``b3026cc``)
    * - both levels, as placed, 16 lanes
      - 320,000 (target)
      - 386,316 (run 1)
    * - both levels, as placed, 8 lanes
      - about 322,000, from run 1
-     - not yet counted in a recorded run
+     - 323,574 (run 6)
+   * - both levels, final layouts, 8 lanes
+     -
+     - 346,155 (run 6), 341,357 (layouts of commit ``b3026cc``, 51,781 + 8 x 36,197)
 
 Sign-off names
 --------------
