@@ -138,9 +138,24 @@ proc narrow_ends {setup_margin hold_margin} {
   return $ends
 }
 
+# Margins of an end, those of the input ports where its worst hold path starts at one
+proc end_margins {pin setup_margin hold_margin} {
+  if {![info exists ::balance_port_margins]} {
+    return [list $setup_margin $hold_margin]
+  }
+  foreach path [find_timing_paths -to $pin -path_delay min -scene ff] {
+    set start [$path startpoint]
+    if {[$start is_top_level_port]} {
+      return $::balance_port_margins
+    }
+  }
+  return [list $setup_margin $hold_margin]
+}
+
 # Try every change at one end and keep the best, a few rounds deep; returns the changes kept
 proc balance_end {pin_name groups setup_margin hold_margin buffer_cells} {
   set pin [get_pins $pin_name]
+  lassign [end_margins $pin $setup_margin $hold_margin] setup_margin hold_margin
   set kept 0
   for {set round 0} {$round < 3} {incr round} {
     set score [end_score [end_slacks $pin] $setup_margin $hold_margin]
