@@ -48,6 +48,54 @@ if {[info exists clock_alignment]} {
   read_tree_constraints
   estimate_parasitics -placement
 }
+# Size each bank's clock driver so that the bank's registers meet the engine's mean arrival
+# The tree balances a bank's pin against the insertion delay of its timing view, which left the
+# banks' registers about 15 ps ahead of the engine's at both corners in flat timing (run 7). The
+# bank's own mean register arrival comes with its views. A pin's arrival is its late rising
+# arrival at the first corner, less the constraints' late derate of 5%.
+if {[info exists bank_alignment_cells]} {
+  set corner [lindex $corners 0]
+  set channel [open $bank_views/rob_bank_$corner.mean]
+  set bank_mean [string trim [read $channel]]
+  close $channel
+  set target [mean_clock_arrival clk_core $corner]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "rob_bank"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/clk_core"]
+    set net [[$inst findITerm clk_core] getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+      puts "flow: [$inst getName] has no clock driver of its own, left as it is"
+      continue
+    }
+    set original [$driver getMaster]
+    set best $original
+    set best_gap [expr {$target - [get_property $pin arrival_max_rise] / 1.05 - $bank_mean}]
+    set first_gap $best_gap
+    foreach name $bank_alignment_cells {
+      set master [[ord::get_db] findMaster $name]
+      $driver swapMaster $master
+      set gap [expr {$target - [get_property $pin arrival_max_rise] / 1.05 - $bank_mean}]
+      if {abs($gap) < abs($best_gap) && [get_property $pin slew_max] <= $clock_slew} {
+        set best $master
+        set best_gap $gap
+      }
+    }
+    $driver swapMaster $best
+    puts [format "flow: %s clock driver %s, registers %.1f ps from the engine's mean at %s (%.1f before)" \
+      [$inst getName] [$best getName] [expr {-$best_gap}] $corner [expr {-$first_gap}]]
+  }
+  detailed_placement
+  read_tree_constraints
+  estimate_parasitics -placement
+}
 report_stage 6_cts_tree
 
 # Repair limits and setup, then hold

@@ -128,12 +128,19 @@ lappend test_ports scan_in*
 set clock_alignment {clk_axil clk_core}
 set clock_alignment_tolerance 5.0
 set clock_delay_cell BUFx12_ASAP7_75t_$flop_threshold
+set bank_alignment_cells [lmap cell {BUFx8 BUFx12 BUFx16f BUFx24} {format %s_ASAP7_75t_R $cell}]
 
 # Hold repair
 # The port budgets count from a register clocked 600 ps behind the clock port, so the 5% derates
 # leave every input about 100 ps of hold to make up; the delay cells of the regular threshold give
 # twice the delay of a buffer of the same area.
 lappend hold_cells {*}[lmap size {1 2 3 4} {format HB%sxp67_ASAP7_75t_R $size}]
+
+# Margins of the input ports' ends in the ECO's balancing
+# Sign-off reads their setup about 4 ps below the router's extraction, and flat timing, which
+# counts their budgets from the mean over both levels' registers, reads their hold about 11 ps
+# below the engine's own at FF (run 7), so balancing aims at equal margins there.
+set balance_port_margins {6 13}
 
 # Timing ECO
 # A large ECO round near the banks' corners can leave the router a few violations; further calls

@@ -40,6 +40,11 @@ if {$routed} {
 write_timing_model -library_name ${level}_$view $views/${level}_$view.lib
 puts "flow: wrote $views/${level}_$view.lib"
 
+# Write the mean register arrival of this corner, which the parent level's tree follows
+set channel [open $views/${level}_$view.mean w]
+puts $channel [format %.2f [mean_clock_arrival clk_core $view]]
+close $channel
+
 # Write the abstract once, from the slow-corner session
 if {$view eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
