@@ -23,9 +23,9 @@ Clocks
 
 The two clocks are timed as one synchronous pair, and the engine has no synchronizer between them. Their rising edges may differ by at most 10 ps at the engine's pins, at every corner. The engine's constraints add these 10 ps to the uncertainty of every path between the two clocks (29 ps for setup and 18 ps for hold, against 19 ps and 8 ps within one clock). A larger difference is not covered by the engine's timing.
 
-Both clock pins are on M7 at the middle of the north edge, and their wires cross bank B2 on M7 to the root of the engine's tree in the spine. Drive each pin from a clock buffer at least as strong as ``BUFx8_ASAP7_75t_R``, which the engine's timing assumes.
+Both clock pins are on M7 at the middle of the north edge, above B2, and their wires cross that bank to the root of the engine's tree in the spine. Drive each pin from a clock buffer at least as strong as ``BUFx8_ASAP7_75t_R``, which the engine's timing assumes.
 
-The engine's tree brings its port registers to one mean arrival, and every port budget below counts from that mean. In commit ``0a819a9`` the tree also sizes the clock driver of each bank until the bank's registers meet the same mean. ``clk_axil`` has a tree of its own, delayed at its root until its registers meet the mean of ``clk_core``. The engine's sign-off in run 6 found the port registers within 16.1 ps of their mean at every corner, and a worst clock-pin slew of 59.5 ps at TT against a limit of 60 ps.
+The engine's tree balances its port registers to one mean arrival. In commit ``0a819a9`` it also sizes the clock driver of each bank until the bank's registers meet the same mean. ``clk_axil`` has a tree of its own, delayed at its root until its registers meet the mean of ``clk_core``. The engine's sign-off in run 6 found the port registers within 16.1 ps of their mean at every corner, and a worst clock-pin slew of 59.5 ps at TT against a limit of 60 ps.
 
 Resets
 ------
@@ -44,7 +44,7 @@ You can reset either domain alone.
    * - ``rst_core_n`` alone
      - The engine empties. Held beats, results, queued hole reports, egress credits, ``SEEN_SEQ`` and the counters are lost, both link-up outputs fall, and a retransmit request that was presented and not yet transferred is withdrawn. The registers keep their values, and an enabled engine starts again at ``BASE_SEQ`` without any register access.
 
-While ``test_mode`` is high, a reset pin asserts its reset at once, ahead of the synchronizer, and the release still passes both stages. Hold ``test_mode`` at 0 in functional use.
+While ``test_mode`` is high, a reset pin asserts its reset at once, ahead of the synchronizer, and the release still passes both stages.
 
 Port budgets
 ------------
@@ -487,8 +487,8 @@ The read-back does not cover the following:
 Known misses
 ------------
 
-- The paths from ``rtx_ready`` hold the engine's thinnest margins. In run 6 the engine's sign-off met setup at SS by +0.5 ps there, and flat timing met hold at FF by +1.2 ps. A driver weaker than ``BUFx2_ASAP7_75t_R`` or a longer wire than the 350 ps budget allows will fail these paths first.
-- The engine's worst clock-pin slew at TT was 59.5 ps against 60 ps in run 6, at the first stage of the AXI4-Lite reset synchronizer. Commit ``0a819a9`` holds that synchronizer in the north-east strip (design review item 37), and no sign-off has measured the change yet.
-- The engine's timing model is up to 7 ps optimistic in setup at the functional ports, and 23 to 38 ps optimistic at the egress outputs at SS and at the scan outputs (read-back of commit ``a8fb5ec``). The cause of the larger differences has not been traced.
+- The paths from ``rtx_ready`` hold the engine's thinnest margins, both in its own setup at SS and in flat hold at FF (see Port budgets and Bank partition budgets). A driver weaker than ``BUFx2_ASAP7_75t_R``, or a wire longer than the 350 ps budget allows, will fail these paths first.
+- The engine's worst clock-pin slew at TT in run 6 (see Clocks) was at the first stage of the AXI4-Lite reset synchronizer. Commit ``0a819a9`` holds that synchronizer in the north-east strip (design review item 37), and no sign-off has measured the change yet.
+- The cause of the timing model's larger optimism at the egress outputs at SS and at the scan outputs has not been traced (see Reading the views back).
 - ``fakeram_256x128`` has a typical view only. Every power, IR and timing figure that passes through the SRAMs is an estimate.
 - The bank's 25 ps input hold budget rests on the engine driving every bank input from a spine register. Only flat timing checks it.
