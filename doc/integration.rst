@@ -3,7 +3,7 @@ Bangweulu-ROB integration notes
 
 Bangweulu-ROB is one hardened block, placed 32 times on the die, once behind each group of four 400GbE ports. It takes beats from four ingress port pipelines on its west edge, sends results to the replication stage and retransmit requests to the control-packet injector on its east edge, and is configured over AXI4-Lite on its north edge. Inside, eight copies of the bank partition ``rob_bank`` stand in two rows along a spine that holds the engine's own logic. The protocols and registers are specified in Bangweulu-ROB interface, and the floorplan, clocking and budgets are derived in Bangweulu-ROB design plan. These notes give what you must provide around the engine and what you receive from it.
 
-In the floorplan of commit ``0a819a9`` the engine's die is 898.56 x 449.28 um and each bank is 180.00 x 166.32 um, with ``LANES`` at 8. The outline follows every synthesis, so take it, and the pin positions, from the abstract of the build that you receive.
+In the floorplan of commit ``0a819a9`` the engine's die is 898.56 x 449.28 um and each bank is 180.00 x 166.32 um, with ``LANES`` at 8. The outline follows every synthesis. Take it, and the pin positions, from the abstract of the build that you receive.
 
 Clocks
 ------
@@ -86,7 +86,7 @@ The engine's sign-off in run 6 met setup by +0.5 ps at SS and hold by +6.3 ps at
 Bank partition budgets
 ----------------------
 
-Every bank input is driven by an engine register in the spine, and every bank output is captured by one, so the bank's budgets follow from the engine's spine pipeline. They count from the mean clock arrival at the port registers, which the engine's tree matches at both levels. The worst input is the beat from the crossbar output register of column 3, at the spine centre, to B3 or B7, about 165 um along the spine and 57 um across it. The worst output runs from a bank pin to its tap register in the spine, at most 150 um away. Each output is loaded with 20 fF for the engine's wire to its first repeater or spine register, of which run 3 measured 18.4 fF on a result pin.
+Every bank input is driven by an engine register in the spine, and every bank output is captured by one. The bank's budgets therefore follow from the engine's spine pipeline. They count from the mean clock arrival at the port registers, which the engine's tree matches at both levels. The worst input is the beat from the crossbar output register of column 3, at the spine centre, to B3 or B7, about 165 um along the spine and 57 um across it. The worst output runs from a bank pin to its tap register in the spine, at most 150 um away. Each output is loaded with 20 fF for the engine's wire to its first repeater or spine register, of which run 3 measured 18.4 fF on a result pin.
 
 The table gives the hand estimates of the design plan at SS. Each side takes half of the clock OCV (19 ps), and the capturing side also takes the setup time and the 19 ps uncertainty.
 
@@ -149,7 +149,7 @@ While ``rtx_ready`` is high and ``TIMEOUT`` is at least 8, the first report of a
 Floorplan and pins
 ------------------
 
-The banks stand in two rows of four along the east-west spine, which runs from y 168.48 to 280.80 um in the floorplan of commit ``0a819a9``. Every interface keeps to its edge, as below. The positions are those of the pins in the final DEF of that commit.
+In the floorplan of commit ``0a819a9`` the spine runs between the bank rows from y 168.48 to 280.80 um. Every interface keeps to its edge, as below. The positions are those of the pins in the final DEF of that commit.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +187,7 @@ Supply pins and bumps
 
 The engine has two supply pins, ``VDD`` and ``VSS``. In the engine's abstract their shapes are the M8 and M9 straps of the routed layout, and the abstract has no blockage above M7. M8 has a strap of each net every 8.33 um.
 
-The engine expects one VDD and one VSS bump of 16 um in every 50 x 50 um square of the die, counted from its south-west corner, the partial squares at the north and east edges included. Each bump is centred at y = 25 + 50j um, a VSS bump at x = 12.5 + 50i um and a VDD bump at x = 37.5 + 50i um. Under each bump lie three M9 straps of its net, a 1.6 um strap at its centre and a 3.2 um strap at each of its edges, and the bump is taken to feed all three. The die holds 18 x 9 squares. The VDD bump at (587.5, 25) um and the VSS bump at (612.5, 25) um would stand over the keep-out and are left out, which leaves 161 bumps of each net. The engine's sign-off takes these bumps as its feed points, so every IR figure below assumes them.
+The engine expects one VDD and one VSS bump of 16 um in every 50 x 50 um square of the die, counted from its south-west corner, the partial squares at the north and east edges included. Each bump is centred at y = 25 + 50j um, a VSS bump at x = 12.5 + 50i um and a VDD bump at x = 37.5 + 50i um. Under each bump lie three M9 straps of its net, a 1.6 um strap at its centre and a 3.2 um strap at each of its edges, and the bump is taken to feed all three. The die holds 18 x 9 squares. The VDD bump at (587.5, 25) um and the VSS bump at (612.5, 25) um would stand over the keep-out and are left out, which leaves 161 bumps of each net. The engine's sign-off takes these bumps as its feed points, and every IR figure below assumes them.
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
@@ -210,12 +210,12 @@ Sign-off takes power from the testbench's sustained workload, in functional mode
      - about 48 mW
      - 500.0 mW less 8 x 56.47 mW
 
-The SRAM share comes from the typical-only ``fakeram_256x128`` view, so these figures and the IR drops below are estimates.
+The SRAM share comes from the typical-only ``fakeram_256x128`` view. These figures and the IR drops below are therefore estimates.
 
 IR drop
 ~~~~~~~
 
-The specification allows a static drop of 3% per rail from the bumps to every cell. The two levels' drops add, so the engine level takes 2% from the bumps to the bank supply pins and each bank 1% from its pins to its cells and macros. The engine's analysis draws each bank's power at the centre line of its M6 supply pins.
+The specification allows a static drop of 3% per rail from the bumps to every cell. The two levels' drops add. The engine level takes 2% from the bumps to the bank supply pins and each bank 1% from its pins to its cells and macros. The engine's analysis draws each bank's power at the centre line of its M6 supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +241,7 @@ The specification allows a static drop of 3% per rail from the bumps to every ce
      - 2.24%
      -
 
-Run 4's bank and run 6's bank are the same layout.
+The bank layout of run 6 is byte-identical to that of run 4.
 
 Keep-out
 --------
@@ -251,7 +251,7 @@ The die's thermal and process monitor goes into a keep-out of 45 x 45 um on the 
 Scan and test mode
 ------------------
 
-Full scan has 40 chains, shifted at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` high. The scan ports stand with the clocks and resets at the centre of the north edge, on M7. In functional use hold ``scan_en`` and ``test_mode`` at 0 and the scan inputs still. The functional constraints take the scan inputs as constant, so the engine's functional timing view has no arcs on them, and they give the scan outputs 10 ps outside the engine.
+Full scan has 40 chains, shifted at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` high. The scan ports stand with the clocks and resets at the centre of the north edge, on M7. In functional use hold ``scan_en`` and ``test_mode`` at 0 and the scan inputs still. The functional constraints take the scan inputs as constant, and the engine's functional timing view has no arcs on them.
 
 The flow stitches the chains by location after global placement and keeps the flip-flops of each clock gate together. The chain lengths below are those of the chain reports of the build of commit ``0a819a9``.
 
