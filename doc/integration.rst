@@ -333,7 +333,7 @@ ASAP7 has one set of RC rules, so one SPEF for each level serves every corner. T
 
 The timing models are written without the driving cells of the constraints, because the model would otherwise count the clock port's driver into every arc. Your tools then time your own clock buffer and the neighbours' drivers.
 
-The written constraints count every port delay from the mean clock arrival at the level's port registers. Each ``set_input_delay`` and ``set_output_delay`` names one register clock pin inside the level as its ``-reference_pin``, and the clocks are propagated. The driving cells name no library, so that a session at any corner can read them. These constraints therefore read only onto the level's own netlist. To time the engine as its model, shift each delay by the clock arrival at the reference pin. Add it to input delays and subtract it from output delays, taking the late arrival for maximum delays and the early arrival for minimum delays. The read-back below does this, and it found these arrivals on the layouts of commit ``a8fb5ec``.
+The written constraints count every port delay from the mean clock arrival at the level's port registers. Each ``set_input_delay`` and ``set_output_delay`` names one register clock pin inside the level as its ``-reference_pin``, and these constraints therefore read only onto the level's own netlist. The clocks are propagated, and the driving cells name no library, so that a session at any corner can read them. To time the engine as its model, shift each delay by the clock arrival at the reference pin. Add it to input delays and subtract it from output delays, taking the late arrival for maximum delays and the early arrival for minimum delays. The read-back below does this, and it found these arrivals on the layouts of commit ``a8fb5ec``.
 
 .. list-table::
    :header-rows: 1
