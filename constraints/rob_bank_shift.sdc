@@ -30,10 +30,13 @@ if {![info exists ::env(VIEW_WITHOUT_DRIVERS)]} {
 set_load 20 [all_outputs]
 
 # port budgets
-# The tester's own budget: 30% of the shift period each way.
+# The tester's own budget: 30% of the shift period each way. Only the scan inputs come from the
+# tester; every other input comes from a spine register, as in functional mode, whose clock to
+# output is at least 25 ps at FF.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 3000 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -min 25 $data_inputs
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
