@@ -137,10 +137,10 @@ set bank_alignment_cells [lmap cell {BUFx8 BUFx12 BUFx16f BUFx24} {format %s_ASA
 lappend hold_cells {*}[lmap size {1 2 3 4} {format HB%sxp67_ASAP7_75t_R $size}]
 
 # Margins of the input ports' ends in the ECO's balancing
-# Sign-off reads their setup about 4 ps below the router's extraction, and flat timing, which
-# counts their budgets from the mean over both levels' registers, reads their hold about 11 ps
-# below the engine's own at FF (run 7), so balancing aims at equal margins there.
-set balance_port_margins {6 13}
+# Sign-off reads their setup about 4 ps below the router's extraction (run 6), and flat timing,
+# which counts their budgets from the mean over both levels' registers, reads their hold several
+# ps below the engine's own at FF, so those ends are balanced with more hold than elsewhere.
+set balance_port_margins {9 13}
 
 # Timing ECO
 # A large ECO round near the banks' corners can leave the router a few violations; further calls
