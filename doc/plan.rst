@@ -80,7 +80,7 @@ A bank contains ``rob_bank_write`` (input register, window check, beat masks, SR
    * - total
      - about 12,700
 
-At 8 lanes the lane pipelines halve and the accumulators keep their 64 FP32 values. Synthesis of commit ``b3026cc`` gives the bank 12,188 registers. The planned total, and how ``LANES`` was set from the first placement, are described under `Cell count`_.
+At 8 lanes the lane pipelines halve and the accumulators keep their 64 FP32 values. Synthesis in run 7 gives the bank 12,188 registers. The planned total, and how ``LANES`` was set from the first placement, are described under `Cell count`_.
 
 Beats, slots and SRAM
 ---------------------
@@ -357,7 +357,7 @@ A reset of the AXI domain alone returns the AXI port to idle. At its end the reg
      - both at 10 ns
      - 1, 1
 
-Full scan uses ASAP7 scan flip-flops in 40 chains, and no chain crosses a clock domain. The flow swaps every flip-flop for its scan twin after the floorplan and stitches the chains by location after global placement, so each chain follows the placed cells, and keeps the flip-flops of each clock gate together, so a chain seldom hops between gated branches of the tree. The chain lengths below come from the chain reports of the layouts of commit ``b3026cc``. Clock gates (``ICGx1`` behind ``rob_clock_gate``) take ``scan_en`` on their test enable. The interface gives the chain numbering.
+Full scan uses ASAP7 scan flip-flops in 40 chains, and no chain crosses a clock domain. The flow swaps every flip-flop for its scan twin after the floorplan and stitches the chains by location after global placement, so each chain follows the placed cells, and keeps the flip-flops of each clock gate together, so a chain seldom hops between gated branches of the tree. The chain lengths below come from the chain reports of run 7. Clock gates (``ICGx1`` behind ``rob_clock_gate``) take ``scan_en`` on their test enable. The interface gives the chain numbering.
 
 .. list-table::
    :header-rows: 1
@@ -436,14 +436,14 @@ The flow derives the outline from the synthesized netlist in the same way. It co
      - 175.66 x 162.00 um
      - 62.4%, planned from synthesis
 
-Run 1 measured the bank taller than the estimate because it holds more registers than the table above lists (13,187 against 12,700 at 16 lanes). In the layouts of commit ``b3026cc``, synthesis gives 6,507 um2 of cells (flip-flops at scan-flop area) and the macros take 11,236 um2. With the tap cells, 63% of that needs 161.74 um of core height over the 175.66 um core width (3,253 sites), which rounds up to 162.00 um (75 steps of 2.16 um). The runs table records the outline of each run.
+Run 1 measured the bank taller than the estimate because it holds more registers than the table above lists (13,187 against 12,700 at 16 lanes). In run 7, synthesis gives 6,507 um2 of cells (flip-flops at scan-flop area) and the macros take 11,236 um2. With the tap cells, 63% of that needs 161.74 um of core height over the 175.66 um core width (3,253 sites), which rounds up to 162.00 um (75 steps of 2.16 um). The runs table records the outline of each run.
 
 Inside a bank the eight SRAMs stand in one row along the edge away from the spine. Each ``fakeram_256x128`` has its pins on one long edge, on M4, so the macros are paired with their pin edges facing a shared channel. The flow spreads the four pairs over the core width, which makes each pin channel 10.31 um wide. The band between the SRAM row and the pin edge (78.0 um tall as built, 88.8 um in run 1) holds the lanes, accumulators, read-ahead buffer and result FIFO. The 63% counts the macros, so in run 1 the cells cover only about 41% of the 19,118 um2 left to them. The macros block M1 to M4 only. The shared write data runs along the SRAM row on M6 above the macros, and the read data leaves each pin channel for the band on M5. The bank's pins are on M5 on the spine edge, with the write beat in the west third, the result in the east third, and control and scan in the middle around the clock pin.
 
 Die
 ~~~
 
-The die follows from the bank outline, the spine and the aspect ratio. The core holds two bank rows and a spine of at least 111 um, rounded up to 2.16 um, inside a margin of 2.16 um. The width is twice the height, rounded up to the 0.432 um grid. The table derives the die from the 166.32 um bank. The floorplan of the layouts of commit ``b3026cc`` has this die and core, with the core from x 2.16 to 896.40 and y 2.16 to 447.12.
+The die follows from the bank outline, the spine and the aspect ratio. The core holds two bank rows and a spine of at least 111 um, rounded up to 2.16 um, inside a margin of 2.16 um. The width is twice the height, rounded up to the 0.432 um grid. The table derives the die from the 166.32 um bank. The floorplan of run 7 has this die and core, with the core from x 2.16 to 896.40 and y 2.16 to 447.12.
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +548,7 @@ A channel narrower than 14 um, between two banks or between a bank and the keep-
      - 5.72
      - none
 
-The north row ends at x 738.14, so the north-east strip from there to the core edge at x 896.40 is 158.26 um wide. South of the spine, B7 ends at x 807.26 and leaves a south-east strip of 89.14 um. The two strips take about a tenth of the die and hold little. In the layouts of commit ``b3026cc`` the north-east strip holds 1,565 of the engine's 51,781 cells, 1,459 of them within 20 um of B3, and the south-east strip holds none. The global route of those layouts loads the engine's layers as follows.
+The north row ends at x 738.14, so the north-east strip from there to the core edge at x 896.40 is 158.26 um wide. South of the spine, B7 ends at x 807.26 and leaves a south-east strip of 89.14 um. The two strips take about a tenth of the die and hold little. In run 7 the north-east strip holds 1,444 of the engine's 53,408 cells, 1,336 of them within 20 um of B3, and the south-east strip holds none. The global route of those layouts loads the engine's layers as follows.
 
 .. list-table::
    :header-rows: 1
@@ -586,7 +586,7 @@ The north row ends at x 738.14, so the north-east strip from there to the core e
      - 7.56%
      - 0
 
-The strips hold little because no unit needs them. Egress and retransmit sit in the last 40 um of the spine beside their pins on the east edge, and of the register block only the AXI4-Lite port registers and reset synchronizer are held in the north-east strip under its pins, while the rest follows its logic toward the spine. The layouts of commit ``b3026cc`` show no pressure to spread into the strips, because global routing ends without overflow on any layer (its tightest spot, at 92%, lies in the spine beside column 2), the router leaves 0 violations, and no east end is short of setup at SS. The worst of them, from ``rtx_ready`` to the retransmit valid register, has +3.9 ps on a path of a port buffer, two gates and 77 ps of hold delay cells, which its input budget limits rather than its length, and no egress end is among the 20 worst ends of ``clk_core``, which reach +10.7 ps.
+The strips hold little because no unit needs them. Egress and retransmit sit in the last 40 um of the spine beside their pins on the east edge, and of the register block only the AXI4-Lite port registers and reset synchronizer are held in the north-east strip under its pins, while the rest follows its logic toward the spine. The layouts of run 7 show no pressure to spread into the strips. Global routing ends with every layer under 18% of its tracks (M4 17.6%, M6 16.8%, 7.6% in all) and no congested edge, its tightest spot (87%) lies in the spine beside column 1, the router leaves 0 violations, and the east ends meet setup at SS. The worst of them, from ``rtx_ready`` to the retransmit valid register, has +9.0 ps in the flow, which its input budget and the hold that its path must keep at FF limit rather than its length.
 
 Spine
 ~~~~~
@@ -830,7 +830,7 @@ The plan gives 8 x 37,000 + 28,500 = 324,500 synthesized cells at 16 lanes. ``LA
 
 The first placement (run 1) counted 386,316 cells over both levels at 16 lanes, 21% over 320,000. A lane took about 1,290 cells at 16 lanes and 1,570 at 8 in its own synthesis, so 8 lanes take about 8,000 cells off each bank and bring the estimate to about 322,000. ``LANES`` is therefore 8. A bank then drains 0.5 beat per cycle, which keeps pace with ingress but leaves no headroom after a retransmission. The sustained workload of the testbench still reached ``ingress_rate_pct`` 99.53 at ``N`` = 8 in run 1, and the one-bank run measured a drain rate of 0.500.
 
-At 8 lanes, run 6 counts 323,574 cells as placed over both levels, 1.1% over 320,000. Its final layouts hold 346,155, because the clock tree and the hold and timing repair that follow placement add about 22,600 cells. Synthesis counts below leave out the SRAM macros and the bank instances.
+At 8 lanes, run 7 counts 322,657 cells as placed over both levels, 0.8% over 320,000. Its final layouts hold 343,000 (53,408 + 8 x 36,199), 7% over, because the clock trees, the port buffers and the hold and timing repair that follow placement add about 20,300 cells, of which 15,400 are hold buffers (7,407 in the engine and 1,003 in each bank). ``LANES`` is at its floor, so the planned size of the design is the measured one: about 323,000 cells as placed and 343,000 in the final layouts. Synthesis counts below leave out the SRAM macros and the bank instances.
 
 .. list-table::
    :header-rows: 1
@@ -843,19 +843,19 @@ At 8 lanes, run 6 counts 323,574 cells as placed over both levels, 1.1% over 320
      - 41,359 (run 1)
    * - bank, synthesized, 8 lanes
      -
-     - 33,114 (commit ``b3026cc``)
+     - 33,114 (run 7)
    * - engine level, synthesized
      - 28,500
-     - 26,979 (run 1, crossbar at the centre), 31,084 (commit ``b3026cc``)
+     - 26,979 (run 1, crossbar at the centre), 31,084 (run 7)
    * - both levels, as placed, 16 lanes
      - 320,000 (target)
      - 386,316 (run 1)
    * - both levels, as placed, 8 lanes
      - about 322,000, from run 1
-     - 323,574 (run 6)
+     - 323,574 (run 6), 322,657 (run 7)
    * - both levels, final layouts, 8 lanes
      -
-     - 346,155 (run 6), 341,357 (layouts of commit ``b3026cc``, 51,781 + 8 x 36,197)
+     - 346,155 (run 6), 343,000 (run 7, 53,408 + 8 x 36,199)
 
 Sign-off names
 --------------
