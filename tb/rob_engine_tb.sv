@@ -84,6 +84,19 @@ module rob_engine_tb;
   logic [31:0] s_axil_rdata;
   logic [1:0]  s_axil_rresp;
 
+  // AXI4-Lite inputs as the tasks set them
+  logic        axil_next_awvalid;
+  logic [11:0] axil_next_awaddr;
+  logic [2:0]  axil_next_awprot;
+  logic        axil_next_wvalid;
+  logic [31:0] axil_next_wdata;
+  logic [3:0]  axil_next_wstrb;
+  logic        axil_next_bready;
+  logic        axil_next_arvalid;
+  logic [11:0] axil_next_araddr;
+  logic [2:0]  axil_next_arprot;
+  logic        axil_next_rready;
+
   // scan held off
   logic                   scan_en;
   logic                   test_mode;
@@ -249,6 +262,23 @@ module rob_engine_tb;
   endtask
 
   // AXI4-Lite master; each task starts and ends at a rising edge of clk_axil
+  // Drive the AXI4-Lite inputs half a core cycle after the clock edge
+  // A gate-level model whose registers see the clock through an assignment takes inputs that
+  // change at the edge itself as the new values, so the inputs change away from the edge.
+  always @(negedge clk_core) begin
+    s_axil_awvalid <= axil_next_awvalid;
+    s_axil_awaddr <= axil_next_awaddr;
+    s_axil_awprot <= axil_next_awprot;
+    s_axil_wvalid <= axil_next_wvalid;
+    s_axil_wdata <= axil_next_wdata;
+    s_axil_wstrb <= axil_next_wstrb;
+    s_axil_bready <= axil_next_bready;
+    s_axil_arvalid <= axil_next_arvalid;
+    s_axil_araddr <= axil_next_araddr;
+    s_axil_arprot <= axil_next_arprot;
+    s_axil_rready <= axil_next_rready;
+  end
+
   task automatic axil_write_raw(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                                 output logic [1:0] response);
     bit address_done;
@@ -258,28 +288,28 @@ module rob_engine_tb;
     data_done = 1'b0;
     waited = 0;
     response = 2'b11;
-    s_axil_awvalid <= 1'b1;
-    s_axil_awaddr <= address;
-    s_axil_wvalid <= 1'b1;
-    s_axil_wdata <= data;
-    s_axil_wstrb <= strobe;
-    s_axil_bready <= 1'b1;
+    axil_next_awvalid <= 1'b1;
+    axil_next_awaddr <= address;
+    axil_next_wvalid <= 1'b1;
+    axil_next_wdata <= data;
+    axil_next_wstrb <= strobe;
+    axil_next_bready <= 1'b1;
     while (!(address_done && data_done)) begin
       @(posedge clk_axil);
       waited++;
       if (!address_done && s_axil_awready === 1'b1) begin
         address_done = 1'b1;
-        s_axil_awvalid <= 1'b0;
+        axil_next_awvalid <= 1'b0;
       end
       if (!data_done && s_axil_wready === 1'b1) begin
         data_done = 1'b1;
-        s_axil_wvalid <= 1'b0;
+        axil_next_wvalid <= 1'b0;
       end
       if (waited > AXI_WAIT_LIMIT) begin
         fail($sformatf("write of %h not accepted", address));
-        s_axil_awvalid <= 1'b0;
-        s_axil_wvalid <= 1'b0;
-        s_axil_bready <= 1'b0;
+        axil_next_awvalid <= 1'b0;
+        axil_next_wvalid <= 1'b0;
+        axil_next_bready <= 1'b0;
         return;
       end
     end
@@ -288,12 +318,12 @@ module rob_engine_tb;
       waited++;
       if (s_axil_bvalid === 1'b1) begin
         response = s_axil_bresp;
-        s_axil_bready <= 1'b0;
+        axil_next_bready <= 1'b0;
         return;
       end
       if (waited > AXI_WAIT_LIMIT) begin
         fail($sformatf("no write response for %h", address));
-        s_axil_bready <= 1'b0;
+        axil_next_bready <= 1'b0;
         return;
       end
     end
@@ -308,27 +338,27 @@ module rob_engine_tb;
     data = '0;
     response = 2'b11;
     accept_cycles = -1;
-    s_axil_arvalid <= 1'b1;
-    s_axil_araddr <= address;
-    s_axil_rready <= 1'b1;
+    axil_next_arvalid <= 1'b1;
+    axil_next_araddr <= address;
+    axil_next_rready <= 1'b1;
     forever begin
       @(posedge clk_axil);
       waited++;
       if (address_done && s_axil_rvalid === 1'b1) begin
         data = s_axil_rdata;
         response = s_axil_rresp;
-        s_axil_rready <= 1'b0;
+        axil_next_rready <= 1'b0;
         return;
       end
       if (!address_done && s_axil_arready === 1'b1) begin
         address_done = 1'b1;
         accept_cycles = waited;
-        s_axil_arvalid <= 1'b0;
+        axil_next_arvalid <= 1'b0;
       end
       if (waited > AXI_WAIT_LIMIT) begin
         fail($sformatf("read of %h not completed", address));
-        s_axil_arvalid <= 1'b0;
-        s_axil_rready <= 1'b0;
+        axil_next_arvalid <= 1'b0;
+        axil_next_rready <= 1'b0;
         return;
       end
     end
@@ -1311,27 +1341,27 @@ module rob_engine_tb;
 
     // reset the AXI port with a write response, a read response and a further write and read waiting
     @(posedge clk_axil);
-    s_axil_awvalid <= 1'b1;
-    s_axil_awaddr <= REG_TIMEOUT;
-    s_axil_wvalid <= 1'b1;
-    s_axil_wdata <= 32'd77;
-    s_axil_wstrb <= 4'hF;
-    s_axil_bready <= 1'b0;
-    s_axil_arvalid <= 1'b1;
-    s_axil_araddr <= REG_ID;
-    s_axil_rready <= 1'b0;
+    axil_next_awvalid <= 1'b1;
+    axil_next_awaddr <= REG_TIMEOUT;
+    axil_next_wvalid <= 1'b1;
+    axil_next_wdata <= 32'd77;
+    axil_next_wstrb <= 4'hF;
+    axil_next_bready <= 1'b0;
+    axil_next_arvalid <= 1'b1;
+    axil_next_araddr <= REG_ID;
+    axil_next_rready <= 1'b0;
     waited = 0;
     while ((s_axil_bvalid !== 1'b1 || s_axil_rvalid !== 1'b1) && waited < AXI_WAIT_LIMIT) begin
       @(posedge clk_axil);
       waited++;
       if (s_axil_awready === 1'b1) begin
-        s_axil_awaddr <= REG_BASE_SEQ;
+        axil_next_awaddr <= REG_BASE_SEQ;
       end
       if (s_axil_wready === 1'b1) begin
-        s_axil_wdata <= 32'd99;
+        axil_next_wdata <= 32'd99;
       end
       if (s_axil_arready === 1'b1) begin
-        s_axil_araddr <= REG_GROUP_SIZE;
+        axil_next_araddr <= REG_GROUP_SIZE;
       end
     end
     if (s_axil_bvalid !== 1'b1 || s_axil_rvalid !== 1'b1) begin
@@ -1345,8 +1375,8 @@ module rob_engine_tb;
 
     // the master leaves reset with the engine's port and starts a read at once
     @(posedge clk_axil);
-    s_axil_awvalid <= 1'b0;
-    s_axil_wvalid <= 1'b0;
+    axil_next_awvalid <= 1'b0;
+    axil_next_wvalid <= 1'b0;
     axil_read_raw(REG_TIMEOUT, data, response, accept_cycles);
     if (accept_cycles < 0) begin
       fail("read started in the first cycle after the AXI reset was not accepted");
@@ -1364,23 +1394,23 @@ module rob_engine_tb;
                            input logic [1:0] expected_response = RESP_OKAY);
     int waited;
     @(posedge clk_axil);
-    s_axil_arvalid <= 1'b1;
-    s_axil_araddr <= address;
-    s_axil_rready <= 1'b0;
+    axil_next_arvalid <= 1'b1;
+    axil_next_araddr <= address;
+    axil_next_rready <= 1'b0;
     waited = 0;
     do begin
       @(posedge clk_axil);
       waited++;
     end while (s_axil_arready !== 1'b1 && waited < AXI_WAIT_LIMIT);
-    s_axil_arvalid <= 1'b0;
+    axil_next_arvalid <= 1'b0;
     while (s_axil_rvalid !== 1'b1 && waited < AXI_WAIT_LIMIT) begin
       @(posedge clk_axil);
       waited++;
     end
     repeat (hold) @(posedge clk_axil);
-    s_axil_rready <= 1'b1;
+    axil_next_rready <= 1'b1;
     @(posedge clk_axil);
-    s_axil_rready <= 1'b0;
+    axil_next_rready <= 1'b0;
     if (waited >= AXI_WAIT_LIMIT || s_axil_rdata !== expected || s_axil_rresp !== expected_response) begin
       fail($sformatf("read of %h held for %0d cycles returned %h (%b), expected %h (%b)", address, hold, s_axil_rdata,
                      s_axil_rresp, expected, expected_response));
@@ -1393,12 +1423,12 @@ module rob_engine_tb;
     bit address_done;
     bit data_done;
     @(posedge clk_axil);
-    s_axil_awvalid <= 1'b1;
-    s_axil_awaddr <= address;
-    s_axil_wvalid <= 1'b1;
-    s_axil_wdata <= data;
-    s_axil_wstrb <= 4'hF;
-    s_axil_bready <= 1'b0;
+    axil_next_awvalid <= 1'b1;
+    axil_next_awaddr <= address;
+    axil_next_wvalid <= 1'b1;
+    axil_next_wdata <= data;
+    axil_next_wstrb <= 4'hF;
+    axil_next_bready <= 1'b0;
     address_done = 1'b0;
     data_done = 1'b0;
     waited = 0;
@@ -1407,11 +1437,11 @@ module rob_engine_tb;
       waited++;
       if (s_axil_awready === 1'b1) begin
         address_done = 1'b1;
-        s_axil_awvalid <= 1'b0;
+        axil_next_awvalid <= 1'b0;
       end
       if (s_axil_wready === 1'b1) begin
         data_done = 1'b1;
-        s_axil_wvalid <= 1'b0;
+        axil_next_wvalid <= 1'b0;
       end
     end
     while (s_axil_bvalid !== 1'b1 && waited < AXI_WAIT_LIMIT) begin
@@ -1419,9 +1449,9 @@ module rob_engine_tb;
       waited++;
     end
     repeat (hold) @(posedge clk_axil);
-    s_axil_bready <= 1'b1;
+    axil_next_bready <= 1'b1;
     @(posedge clk_axil);
-    s_axil_bready <= 1'b0;
+    axil_next_bready <= 1'b0;
     if (waited >= AXI_WAIT_LIMIT || s_axil_bresp !== RESP_OKAY) begin
       fail($sformatf("write of %h held for %0d cycles answered %b", address, hold, s_axil_bresp));
     end
@@ -1535,15 +1565,15 @@ module rob_engine_tb;
       bit read_done;
       int waited;
       @(posedge clk_axil);
-      s_axil_awvalid <= 1'b1;
-      s_axil_awaddr <= REG_BASE_SEQ;
-      s_axil_wvalid <= 1'b1;
-      s_axil_wdata <= 32'h0000_0777;
-      s_axil_wstrb <= 4'hF;
-      s_axil_bready <= 1'b1;
-      s_axil_arvalid <= 1'b1;
-      s_axil_araddr <= REG_BASE_SEQ;
-      s_axil_rready <= 1'b1;
+      axil_next_awvalid <= 1'b1;
+      axil_next_awaddr <= REG_BASE_SEQ;
+      axil_next_wvalid <= 1'b1;
+      axil_next_wdata <= 32'h0000_0777;
+      axil_next_wstrb <= 4'hF;
+      axil_next_bready <= 1'b1;
+      axil_next_arvalid <= 1'b1;
+      axil_next_araddr <= REG_BASE_SEQ;
+      axil_next_rready <= 1'b1;
       write_accept = -1;
       read_accept = -1;
       write_done = 1'b0;
@@ -1558,22 +1588,22 @@ module rob_engine_tb;
         if (write_accept >= 0 && !write_done && s_axil_bvalid === 1'b1) begin
           write_done = 1'b1;
           write_response = s_axil_bresp;
-          s_axil_bready <= 1'b0;
+          axil_next_bready <= 1'b0;
         end
         if (read_accept >= 0 && !read_done && s_axil_rvalid === 1'b1) begin
           read_done = 1'b1;
           read_response = s_axil_rresp;
           data = s_axil_rdata;
-          s_axil_rready <= 1'b0;
+          axil_next_rready <= 1'b0;
         end
         if (write_accept < 0 && s_axil_awready === 1'b1) begin
           write_accept = waited;
-          s_axil_awvalid <= 1'b0;
-          s_axil_wvalid <= 1'b0;
+          axil_next_awvalid <= 1'b0;
+          axil_next_wvalid <= 1'b0;
         end
         if (read_accept < 0 && s_axil_arready === 1'b1) begin
           read_accept = waited;
-          s_axil_arvalid <= 1'b0;
+          axil_next_arvalid <= 1'b0;
         end
       end
       if (!write_done || !read_done || write_response !== RESP_OKAY || read_response !== RESP_OKAY) begin
@@ -2170,16 +2200,27 @@ module rob_engine_tb;
     test_mode = 1'b0;
     scan_in = '0;
     s_axil_awvalid = 1'b0;
+    axil_next_awvalid = 1'b0;
     s_axil_awaddr = '0;
+    axil_next_awaddr = '0;
     s_axil_awprot = '0;
+    axil_next_awprot = '0;
     s_axil_wvalid = 1'b0;
+    axil_next_wvalid = 1'b0;
     s_axil_wdata = '0;
+    axil_next_wdata = '0;
     s_axil_wstrb = '0;
+    axil_next_wstrb = '0;
     s_axil_bready = 1'b0;
+    axil_next_bready = 1'b0;
     s_axil_arvalid = 1'b0;
+    axil_next_arvalid = 1'b0;
     s_axil_araddr = '0;
+    axil_next_araddr = '0;
     s_axil_arprot = '0;
+    axil_next_arprot = '0;
     s_axil_rready = 1'b0;
+    axil_next_rready = 1'b0;
 
     // withhold egress credits from the start where a test fills the result FIFO
     repeat (12) @(negedge clk_core);
