@@ -3,7 +3,7 @@ Bangweulu-ROB integration notes
 
 Bangweulu-ROB is one hardened block, placed 32 times on the die, once behind each group of four 400GbE ports. It takes beats from four ingress port pipelines on its west edge, sends results to the replication stage and retransmit requests to the control-packet injector on its east edge, and is configured over AXI4-Lite on its north edge. Inside, eight copies of the bank partition ``rob_bank`` stand in two rows along a spine that holds the engine's own logic. The protocols and registers are specified in Bangweulu-ROB interface, and the floorplan, clocking and budgets are derived in Bangweulu-ROB design plan. These notes give what you must provide around the engine and what you receive from it.
 
-In the floorplan of commit ``0a819a9`` the engine's die is 898.56 x 449.28 um and each bank is 180.00 x 166.32 um, with ``LANES`` at 8. The outline follows every synthesis. Take it, and the pin positions, from the abstract of the build that you receive.
+In the floorplan of run 7 the engine's die is 898.56 x 449.28 um and each bank is 180.00 x 166.32 um, with ``LANES`` at 8. The outline follows every synthesis. Take it, and the pin positions, from the abstract of the build that you receive.
 
 Clocks
 ------
@@ -25,7 +25,7 @@ The two clocks are timed as one synchronous pair, and the engine has no synchron
 
 Both clock pins are on M7 at the middle of the north edge, above B2, and their wires cross that bank to the root of the engine's tree in the spine. Drive each pin from a clock buffer at least as strong as ``BUFx8_ASAP7_75t_R``, which the engine's timing assumes.
 
-The engine's tree balances its port registers to one mean arrival. In commit ``0a819a9`` it also sizes the clock driver of each bank until the bank's registers meet the same mean. ``clk_axil`` has a tree of its own, delayed at its root until its registers meet the mean of ``clk_core``. The engine's sign-off in run 6 found the port registers within 16.1 ps of their mean at every corner, and a worst clock-pin slew of 59.5 ps at TT against a limit of 60 ps.
+The engine's tree balances its port registers to one mean arrival. In run 7 it also sizes the clock driver of each bank until the bank's registers meet the same mean. ``clk_axil`` has a tree of its own, delayed at its root until its registers meet the mean of ``clk_core``. The engine's sign-off in run 7 found the port registers within 9.8 ps of their mean at every corner, and a worst clock-pin slew of 47.3 ps at TT against a limit of 60 ps.
 
 Resets
 ------
@@ -81,7 +81,7 @@ Budgets count from the mean clock arrival at the engine's port registers. The re
 
 In shift mode every port but AXI4-Lite has 3,000 ps of the 10 ns period outside the engine on ``clk_core``, and AXI4-Lite the same on ``clk_axil``.
 
-The engine's sign-off in run 6 met setup by +0.5 ps at SS and hold by +6.3 ps at FF, with the worst setup path from ``rtx_ready`` to ``rtx_data[32]``.
+The engine's sign-off in run 7 met setup by +7.2 ps at SS, on an ingress port (``ing_desc[125]``), and hold by +11.4 ps at FF, on ``rtx_ready``.
 
 Bank partition budgets
 ----------------------
@@ -114,9 +114,9 @@ The table gives the hand estimates of the design plan at SS. Each side takes hal
      - hold is fixed in the engine
      - none
 
-In shift mode every bank pin has 3,000 ps of the 10 ns period outside the bank, with 0 ps for hold. ``make handoff`` lists these budgets bus by bus in ``rob_bank_budgets.csv`` (see Hand-off views).
+In shift mode every bank pin has 3,000 ps of the 10 ns period outside the bank, with 25 ps for hold at the register-fed inputs and 0 ps at the scan inputs, which come from the tester through the engine's scan ports in both modes. ``make handoff`` lists these budgets bus by bus in ``rob_bank_budgets.csv`` (see Hand-off views).
 
-The bank's sign-off in run 6 met setup by +16.8 ps at SS and hold by +8.8 ps at FF. Flat timing across both levels checks the budgets on the built layouts. In run 6 it read +2.3 ps of setup and +29.2 ps of hold at SS, and +118.6 ps of setup and +1.2 ps of hold at FF, with the worst ends at both corners on the ``rtx_ready`` paths. The 25 ps input hold budget came after run 6 (design review item 36), so that run's bank was still built with 0 ps.
+The bank's sign-off in run 7 met setup by +20.0 ps at SS and hold by +6.4 ps at FF. Flat timing across both levels checks the budgets on the built layouts. In run 7 it read +9.3 ps of setup and +28.7 ps of hold at SS, and +136.4 ps of setup and +7.1 ps of hold at FF.
 
 Neighbours
 ----------
@@ -149,7 +149,7 @@ While ``rtx_ready`` is high and ``TIMEOUT`` is at least 8, the first report of a
 Floorplan and pins
 ------------------
 
-In the floorplan of commit ``0a819a9`` the spine runs between the bank rows from y 168.48 to 280.80 um. Every interface keeps to its edge, as below. The positions are those of the pins in the final DEF of that commit.
+In the floorplan of run 7 the spine runs between the bank rows from y 168.48 to 280.80 um. Every interface keeps to its edge, as below. The positions are those of the pins in the final DEF of that run.
 
 .. list-table::
    :header-rows: 1
@@ -201,14 +201,14 @@ Sign-off takes power from the testbench's sustained workload, in functional mode
      - Power
      - Source
    * - engine with its eight banks
-     - 500.0 mW
-     - engine sign-off, run 6
+     - 500.03 mW
+     - engine sign-off, run 7
    * - each bank
-     - 56.47 mW
-     - bank sign-off, run 6
+     - 56.33 mW
+     - bank sign-off, run 7
    * - engine level alone
-     - about 48 mW
-     - 500.0 mW less 8 x 56.47 mW
+     - about 49 mW
+     - 500.03 mW less 8 x 56.33 mW
 
 The SRAM share comes from the typical-only ``fakeram_256x128`` view. These figures and the IR drops below are therefore estimates.
 
@@ -227,33 +227,31 @@ The specification allows a static drop of 3% per rail from the bumps to every ce
      - Source
    * - engine
      - 2%
-     - 1.30% (9.1 mV at ``u_bank7``)
-     - 1.30% (9.12 mV at ``u_bank4``)
-     - engine sign-off, run 6
+     - 1.35% (9.41 mV at ``u_bank2``)
+     - 1.36% (9.50 mV at ``u_bank2``)
+     - engine sign-off, run 7
    * - bank
      - 1%
-     - 0.88%
+     - 0.83%
      - 0.94%
-     - bank sign-off, run 4
+     - bank sign-off, run 7
    * - sum
      - 3%
      - 2.18%
-     - 2.24%
+     - 2.30%
      -
-
-The bank layout of run 6 is byte-identical to that of run 4.
 
 Keep-out
 --------
 
-The die's thermal and process monitor goes into a keep-out of 45 x 45 um on the engine's south edge, with its centre a third of the width in from the east corner. In the floorplan of commit ``0a819a9`` it spans x 576.54 to 621.54 um and y 0 to 45.00 um. The engine places no cells there, and its obstructions close every routing layer over the keep-out except M7. Only M7 signals may cross it, so the monitor must allow M7 signals over it. The supply straps stop at its edges (the M9 straps over it end at y 46.00 um), and B6 and B7 are fed from the straps around it. In the final layout of commit ``0a819a9`` no signal wire of the engine crosses the keep-out.
+The die's thermal and process monitor goes into a keep-out of 45 x 45 um on the engine's south edge, with its centre a third of the width in from the east corner. In the floorplan of run 7 it spans x 576.54 to 621.54 um and y 0 to 45.00 um. The engine places no cells there, and its obstructions close every routing layer over the keep-out except M7. Only M7 signals may cross it, so the monitor must allow M7 signals over it. The supply straps stop at its edges (the M9 straps over it end at y 46.00 um), and B6 and B7 are fed from the straps around it. In the final layout of run 7 no signal wire of the engine crosses the keep-out.
 
 Scan and test mode
 ------------------
 
 Full scan has 40 chains, shifted at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` high. The scan ports stand with the clocks and resets at the centre of the north edge, on M7. In functional use hold ``scan_en`` and ``test_mode`` at 0 and the scan inputs still. The functional constraints take the scan inputs as constant, and the engine's functional timing view has no arcs on them.
 
-The flow stitches the chains by location after global placement and keeps the flip-flops of each clock gate together. The chain lengths below are those of the chain reports of the build of commit ``0a819a9``.
+The flow stitches the chains by location after global placement and keeps the flip-flops of each clock gate together. The chain lengths below are those of the chain reports of run 7.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +361,7 @@ After ``make handoff``, run ``make handoff-check``. It reads the views in fresh 
 
 ``make handoff-selftest`` runs the check on a copy of the views with the engine's SPEF cut in half, and on one without the bank's FF model. Both must fail.
 
-The figures below come from a read-back run on the layouts of commit ``a8fb5ec``, with the hand-off scripts of this branch. They will be refreshed from the release run.
+The figures below come from the read-back of run 7's views (``make handoff`` and ``make handoff-check`` on the release build).
 
 .. list-table::
    :header-rows: 1
@@ -373,11 +371,11 @@ The figures below come from a read-back run on the layouts of commit ``a8fb5ec``
      - Not annotated
      - Without driver or load
    * - engine
-     - 54,708
+     - 57,342
      - 0
      - 15
    * - bank
-     - 38,515
+     - 37,792
      - 0
      - 9
 
@@ -396,86 +394,86 @@ The worst slack in ps of each interface, by the engine's own netlist and wires a
      - FF difference
    * - ingress
      - setup
-     - 5.4
-     - 12.3
-     - +6.9
-     - 173.7
-     - 177.8
-     - +4.1
+     - 9.0
+     - 17.5
+     - +8.5
+     - 168.2
+     - 172.8
+     - +4.6
    * - ingress
      - hold
-     - 74.1
-     - 68.7
-     - -5.4
-     - 14.6
-     - 11.1
-     - -3.5
+     - 80.2
+     - 73.1
+     - -7.1
+     - 17.5
+     - 13.7
+     - -3.8
    * - egress
      - setup
-     - 12.4
-     - 19.2
-     - +6.8
-     - 188.6
-     - 192.7
+     - 28.2
+     - 36.9
+     - +8.7
+     - 203.1
+     - 207.6
+     - +4.5
+   * - egress
+     - hold
+     - 126.4
+     - 121.3
+     - -5.1
+     - 34.4
+     - 30.7
+     - -3.7
+   * - retransmit
+     - setup
+     - 8.8
+     - 17.4
+     - +8.6
+     - 134.1
+     - 138.5
+     - +4.4
+   * - retransmit
+     - hold
+     - 67.6
+     - 60.7
+     - -6.9
+     - 12.6
+     - 8.9
+     - -3.7
+   * - AXI4-Lite
+     - setup
+     - 159.4
+     - 165.9
+     - +6.5
+     - 385.5
+     - 389.6
      - +4.1
-   * - egress
-     - hold
-     - 116.2
-     - 139.5
-     - +23.3
-     - 51.0
-     - 47.4
-     - -3.6
-   * - retransmit
-     - setup
-     - 7.3
-     - 11.5
-     - +4.2
-     - 120.0
-     - 121.4
-     - +1.4
-   * - retransmit
-     - hold
-     - 33.9
-     - 28.6
-     - -5.3
-     - 4.1
-     - 0.6
-     - -3.5
-   * - AXI4-Lite
-     - setup
-     - 164.6
-     - 171.0
-     - +6.4
-     - 396.9
-     - 400.8
-     - +3.9
    * - AXI4-Lite
      - hold
-     - 71.2
-     - 65.5
-     - -5.7
-     - 14.9
-     - 11.3
-     - -3.6
+     - 69.2
+     - 63.7
+     - -5.5
+     - 16.2
+     - 11.6
+     - -4.6
    * - scan (``scan_out`` only, ``scan_in`` is constant in this mode)
      - setup
-     - 153.6
-     - 191.6
-     - +38.0
-     - 319.0
-     - 343.7
-     - +24.7
+     - 150.8
+     - 188.4
+     - +37.6
+     - 313.7
+     - 338.7
+     - +25.0
    * - scan
      - hold
-     - 165.1
-     - 202.2
-     - +37.1
-     - 90.2
-     - 113.4
-     - +23.2
+     - 158.5
+     - 197.8
+     - +39.3
+     - 85.1
+     - 108.7
+     - +23.6
 
-A positive difference means that the model is optimistic. At every functional interface the model gives 1 to 7 ps more setup slack than the engine's own timing, and 3.5 to 5.7 ps less hold slack, except at the egress outputs at SS, where it gives 23 ps more. The scan outputs are 23 to 38 ps optimistic both ways. Keep about 7 ps of setup margin at the ingress, egress, retransmit and AXI4-Lite ports when you time the engine by its model. The check lists these differences and does not fail on them.
+A positive difference means that the model is optimistic. At every functional interface the model gives 4.1 to 8.7 ps more setup slack than the engine's own timing and 3.7 to 7.1 ps less hold slack. The scan outputs are 23 to 39 ps optimistic both ways. Keep about 9 ps of setup margin at the ingress, egress, retransmit and AXI4-Lite ports when you time the engine by its model. The cause of the difference has not been traced. The check lists these differences and does not fail on them.
 
 The read-back does not cover the following:
 
@@ -487,8 +485,8 @@ The read-back does not cover the following:
 Known misses
 ------------
 
-- The paths from ``rtx_ready`` hold the engine's thinnest margins, both in its own setup at SS and in flat hold at FF (see Port budgets and Bank partition budgets). A driver weaker than ``BUFx2_ASAP7_75t_R``, or a wire longer than the 350 ps budget allows, will fail these paths first.
-- The engine's worst clock-pin slew at TT in run 6 (see Clocks) was at the first stage of the AXI4-Lite reset synchronizer. Commit ``0a819a9`` holds that synchronizer in the north-east strip (design review item 37), and no sign-off has measured the change yet.
-- The cause of the timing model's larger optimism at the egress outputs at SS and at the scan outputs has not been traced (see Reading the views back).
+- The input ports hold the engine's thinnest margins, +7.2 ps of setup at SS on the ingress ports and +11.4 ps of hold at FF on ``rtx_ready`` in sign-off, and +7.1 ps of hold at FF in flat timing (run 7). A driver weaker than ``BUFx2_ASAP7_75t_R``, or a wire longer than the budgets allow, will fail these paths first.
+- The engine's whole sign-off of release 1.0 ends in SIGNOFF FAIL on the gate-level runs of its synthesized netlist, a race between the testbench and that netlist at the AXI4-Lite clock edge; the routed netlist, which is what you integrate, passes all its gate-level runs (run 7).
+- The cause of the timing model's optimism, up to 8.7 ps of setup at the functional ports and 39 ps at the scan outputs, has not been traced (see Reading the views back).
 - ``fakeram_256x128`` has a typical view only. Every power, IR and timing figure that passes through the SRAMs is an estimate.
 - The bank's 25 ps input hold budget rests on the engine driving every bank input from a spine register. Only flat timing checks it.
