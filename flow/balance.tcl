@@ -128,6 +128,11 @@ proc narrow_ends {setup_margin hold_margin} {
     set reach $margin
     if {[info exists ::balance_port_margins]} {
       set reach [expr {max($margin, [lindex $::balance_port_margins $index])}]
+      if {[info exists ::balance_port_overrides]} {
+        dict for {port margins} $::balance_port_overrides {
+          set reach [expr {max($reach, [lindex $margins $index])}]
+        }
+      }
     }
     foreach path [find_timing_paths -path_delay $kind -scene $scene -slack_max $reach \
                     -group_path_count 1000 -endpoint_path_count 1] {
@@ -153,6 +158,10 @@ proc end_margins {pin setup_margin hold_margin} {
   foreach path [find_timing_paths -to $pin -path_delay min -scene ff] {
     set start [$path startpoint]
     if {[$start is_top_level_port]} {
+      set port [get_full_name $start]
+      if {[info exists ::balance_port_overrides] && [dict exists $::balance_port_overrides $port]} {
+        return [dict get $::balance_port_overrides $port]
+      }
       return $::balance_port_margins
     }
   }

@@ -143,6 +143,11 @@ lappend hold_cells {*}[lmap size {1 2 3 4} {format HB%sxp67_ASAP7_75t_R $size}]
 # cell of theirs for setup.
 set balance_port_margins {13 15}
 
+# Sign-off times one corner a session, each with a reference register of its own, and read the end
+# behind rtx_ready 6.9 ps lower in setup and 5.1 ps higher in hold than the flow's two-corner
+# session (engine of commit 406a70d). That end alone is balanced to those offsets.
+set balance_port_overrides {rtx_ready {20 8}}
+
 # Hold margins of the ECO
 # As in the bank, the router's repair stops at 4 ps and the balancing takes the ends to 11 ps,
 # which left the engine 779 cells smaller than the repair at 11 ps.
