@@ -486,7 +486,7 @@ Known misses
 ------------
 
 - The input ports hold the engine's thinnest margins, +7.2 ps of setup at SS on the ingress ports and +11.4 ps of hold at FF on ``rtx_ready`` in sign-off, and +7.1 ps of hold at FF in flat timing (run 7). A driver weaker than ``BUFx2_ASAP7_75t_R``, or a wire longer than the budgets allow, will fail these paths first.
-- The engine's whole sign-off of release 1.0 ends in SIGNOFF FAIL on the gate-level runs of its synthesized netlist, a race between the testbench and that netlist at the AXI4-Lite clock edge; the routed netlist, which is what you integrate, passes all its gate-level runs (run 7).
+- Release 1.1 builds the layouts of run 7 again. The bank's whole sign-off of it ends in SIGNOFF PASS (run 10). The engine's checks have all passed on these layouts, but over three runs (7, 8 and 10), with no whole run that gives a verdict. Its margins are those of run 7 above.
 - The cause of the timing model's optimism, up to 8.7 ps of setup at the functional ports and 39 ps at the scan outputs, has not been traced (see Reading the views back).
 - ``fakeram_256x128`` has a typical view only. Every power, IR and timing figure that passes through the SRAMs is an estimate.
 - The bank's 25 ps input hold budget rests on the engine driving every bank input from a spine register. Only flat timing checks it.
