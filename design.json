@@ -81,7 +81,7 @@
       "+test=reset_handshake",
       "+test=config",
       "+test=rtx_backpressure",
-      "+test=credit_wait"
+      "+test=credit_wait +with_egress_pause"
     ]
   },
   "spec": "doc/interface.rst",

@@ -70,7 +70,7 @@
       "+test=reset_handshake",
       "+test=config",
       "+test=rtx_backpressure",
-      "+test=credit_wait"
+      "+test=credit_wait +with_egress_pause"
     ]
   },
   "spec": "doc/plan.rst",

@@ -30,6 +30,7 @@ module rob_engine_tb;
   localparam int     RATE_WINDOW = 2000;
   localparam real    RATE_GOAL = 99.0;
   localparam int     DRAIN_SLACK = 4;
+  localparam int     PAUSE_RESULTS = 32;
 
   // rtx_ready patterns
   localparam int READY_ALWAYS = 0;
@@ -744,6 +745,77 @@ module rob_engine_tb;
     if (sender.wait_credits == 0) begin
       fail("no credit reached the wait check");
     end
+    check_counters();
+  endtask
+
+  // Stop egress credits after beat k of a result while the bank's next result is already complete in the
+  // window. The lanes then write k beats of that result into entries that the paused result has freed,
+  // and the entry of beat k must keep the beat that has not left yet.
+  task automatic egress_pause_phase(input int unsigned first, input int group_size);
+    int unsigned paused_seq;
+    int          count;
+    int          beat;
+    int          hold_cycles;
+    int          pauses;
+    longint      start_beats;
+    longint      allowed;
+    longint      target;
+    longint      started;
+    count = PAUSE_RESULTS + BANKS + 2;
+    pauses = 0;
+
+    // withhold credits and complete every sequence that a pause needs
+    replication.hold = 1'b1;
+    wait_cycles(4);
+    start_beats = scoreboard.egress_beats;
+    allowed = scoreboard.engine_credits;
+    generate_sequences(first, count, group_size, 1'b1);
+    wait_sender_empty(4000);
+    $display("[%s] cycle %0d: sequences %0d to %0d complete, engine holds %0d credits", test_name, scoreboard.cycle,
+             first, seq_add(first, count - 1), allowed);
+
+    // pause once in each result, at a beat that steps through all sixteen
+    for (int i = 0; i < PAUSE_RESULTS && error_count < ERROR_STOP; i++) begin
+      paused_seq = seq_add(first, i + 1);
+      beat = (4 + 5 * i) % BEATS_PER_PACKET;
+      target = longint'(BEATS_PER_PACKET * (i + 1) + beat);
+      replication.single_grants = int'(target - allowed);
+      allowed = target;
+
+      started = scoreboard.cycle;
+      while (scoreboard.egress_beats - start_beats < target && scoreboard.cycle < started + 4000) begin
+        @(posedge clk_core);
+      end
+
+      // Hold until the lanes have written the next result's beats below k, with two beats and 32 cycles to spare.
+      hold_cycles = (beat + 2) * group_size * ELEMENTS / LANES + 32;
+      wait_cycles(hold_cycles);
+      if (scoreboard.egress_beats - start_beats != target || scoreboard.next_seq != paused_seq
+          || scoreboard.next_beat != beat) begin
+        fail($sformatf("pause %0d stopped at sequence %0d beat %0d, expected sequence %0d beat %0d", i,
+                       scoreboard.next_seq, scoreboard.next_beat, paused_seq, beat));
+      end else if (beat != 0) begin
+        pauses++;
+      end
+      $display("[%s] cycle %0d: credits withheld for %0d cycles before beat %0d of sequence %0d (bank %0d)",
+               test_name, scoreboard.cycle, hold_cycles, beat, paused_seq, paused_seq % BANKS);
+    end
+
+    // release the credits and drain
+    replication.hold = 1'b0;
+    wait_results(seq_add(first, count), 8000);
+    $display("FIGURE egress_pauses %0d", pauses);
+    if (pauses != PAUSE_RESULTS - PAUSE_RESULTS / BEATS_PER_PACKET) begin
+      fail($sformatf("%0d pauses in the middle of a result, expected %0d", pauses,
+                     PAUSE_RESULTS - PAUSE_RESULTS / BEATS_PER_PACKET));
+    end
+  endtask
+
+  task automatic run_egress_pause();
+    int unsigned base;
+    base = 32'h0051_0003;
+    start_engine(4, base, 1024);
+    egress_pause_phase(base, 4);
     check_counters();
   endtask
 
@@ -2224,7 +2296,7 @@ module rob_engine_tb;
 
     // withhold egress credits from the start where a test fills the result FIFO
     repeat (12) @(negedge clk_core);
-    replication.hold = (test_name == "fp");
+    replication.hold = (test_name == "fp" || test_name == "egress_pause");
 
     // release both resets between edges
     $asserton(0, dut);
@@ -2248,9 +2320,16 @@ module rob_engine_tb;
       "config":           run_config();
       "rtx_backpressure": run_rtx_backpressure();
       "credit_wait":      run_credit_wait();
+      "egress_pause":     run_egress_pause();
       "counter_wrap":     run_counter_wrap();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // Sign-off takes twelve runs at most, so there +with_egress_pause adds the egress pauses to another run.
+    if ($test$plusargs("with_egress_pause") && test_name != "egress_pause") begin
+      egress_pause_phase(scoreboard.next_seq, scoreboard.group_size);
+      check_counters();
+    end
 
     $display("[%s] cycle %0d: %0d beats sent, %0d results, %0d retransmit requests, %0d errors", test_name,
              scoreboard.cycle, sender.credited_beats, scoreboard.results, scoreboard.reports, error_count);
