@@ -120,17 +120,29 @@ proc end_score {slacks setup_margin hold_margin} {
 }
 
 # Ends under either margin, with their D pins
+# Ends that start at an input port are held to the ports' margins, so the search reaches up to
+# the larger of the two.
 proc narrow_ends {setup_margin hold_margin} {
   set ends {}
-  foreach {kind scene margin} [list max ss $setup_margin min ff $hold_margin] {
-    foreach path [find_timing_paths -path_delay $kind -scene $scene -slack_max $margin \
+  foreach {kind scene index margin} [list max ss 0 $setup_margin min ff 1 $hold_margin] {
+    set reach $margin
+    if {[info exists ::balance_port_margins]} {
+      set reach [expr {max($margin, [lindex $::balance_port_margins $index])}]
+      if {[info exists ::balance_port_overrides]} {
+        dict for {port margins} $::balance_port_overrides {
+          set reach [expr {max($reach, [lindex $margins $index])}]
+        }
+      }
+    }
+    foreach path [find_timing_paths -path_delay $kind -scene $scene -slack_max $reach \
                     -group_path_count 1000 -endpoint_path_count 1] {
       set pin [$path pin]
       set name [get_full_name $pin]
-      if {[string first / $name] < 0} {
+      if {[string first / $name] < 0 || $name in $ends} {
         continue
       }
-      if {$name ni $ends} {
+      set own [lindex [end_margins $pin $setup_margin $hold_margin] $index]
+      if {[$path slack] / 1e-12 < $own} {
         lappend ends $name
       }
     }
@@ -146,6 +158,10 @@ proc end_margins {pin setup_margin hold_margin} {
   foreach path [find_timing_paths -to $pin -path_delay min -scene ff] {
     set start [$path startpoint]
     if {[$start is_top_level_port]} {
+      set port [get_full_name $start]
+      if {[info exists ::balance_port_overrides] && [dict exists $::balance_port_overrides $port]} {
+        return [dict get $::balance_port_overrides $port]
+      }
       return $::balance_port_margins
     }
   }

@@ -148,15 +148,18 @@ if {!$eco_done} {
 # Balance the ends that miss a margin at either corner
 # The repairs above leave ends whose setup and hold windows are both narrow; see balance.tcl.
 # A change can reroute a net that other ends share, so balancing runs again on the new wires.
+if {![info exists balance_hold_margin]} {
+  set balance_hold_margin $eco_hold_margin
+}
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   extract_routed 8_eco_balance
-  if {![llength [narrow_ends $eco_setup_margin $eco_hold_margin]]} {
+  if {![llength [narrow_ends $eco_setup_margin $balance_hold_margin]]} {
     break
   }
   set before [instance_snapshot]
   global_route -start_incremental
   allow_hold_cells
-  set kept [balance_ends $eco_setup_margin $eco_hold_margin $balance_buffers]
+  set kept [balance_ends $eco_setup_margin $balance_hold_margin $balance_buffers]
   puts "flow: $kept balancing changes kept in round $round"
   route_changes $before
   if {!$kept} {

@@ -36,9 +36,14 @@ set grid_connections {
 
 # Hold margins
 # Each picosecond of hold margin over 8 ps before routing costs the bank about 400 delay cells,
-# mostly at scan joins and SRAM pins, so the bank keeps the smaller margins of run 6.
+# mostly at scan joins and SRAM pins, so the bank keeps 8 ps there. On the routed bank the
+# router's repair at 11 ps added 1,138 hold buffers, where the ECO's balancing, which puts one
+# cell before an end's pin, took the same ends there with 133. The repair stops at 4 ps, and the
+# balancing runs up to five rounds, because a rerouted net can move a neighbouring end's slack.
 set hold_margin 8
 set eco_hold_margin 4
+set balance_hold_margin 12
+set balance_rounds 5
 
 # Placement
 set place_density 0.60

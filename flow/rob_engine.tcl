@@ -137,10 +137,22 @@ set bank_alignment_cells [lmap cell {BUFx8 BUFx12 BUFx16f BUFx24} {format %s_ASA
 lappend hold_cells {*}[lmap size {1 2 3 4} {format HB%sxp67_ASAP7_75t_R $size}]
 
 # Margins of the input ports' ends in the ECO's balancing
-# Sign-off reads their setup about 4 ps below the router's extraction (run 6), and flat timing,
-# which counts their budgets from the mean over both levels' registers, reads their hold several
-# ps below the engine's own at FF, so those ends are balanced with more hold than elsewhere.
-set balance_port_margins {9 13}
+# Sign-off reads their setup a few ps below the router's extraction, and flat timing, which counts
+# their budgets from the mean over both levels' registers, moves them by the banks' offset from
+# the engine's mean. Most input ends hold far more than 15 ps, and the balancing trades a delay
+# cell of theirs for setup.
+set balance_port_margins {13 15}
+
+# Sign-off times one corner a session, each with a reference register of its own, and read the end
+# behind rtx_ready 6.9 ps lower in setup and 5.1 ps higher in hold than the flow's two-corner
+# session (engine of commit 406a70d). That end alone is balanced to those offsets.
+set balance_port_overrides {rtx_ready {20 8}}
+
+# Hold margins of the ECO
+# As in the bank, the router's repair stops at 4 ps and the balancing takes the ends to 11 ps,
+# which left the engine 779 cells smaller than the repair at 11 ps.
+set eco_hold_margin 4
+set balance_hold_margin 11
 
 # Timing ECO
 # A large ECO round near the banks' corners can leave the router a few violations; further calls
