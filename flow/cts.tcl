@@ -17,6 +17,55 @@ clock_tree_synthesis -buf_list $clock_buffers -max_slew $clock_slew
 estimate_parasitics -placement
 read_tree_constraints
 
+# Spread a clock's delay chain from its port towards the tree's root
+# The chain starts below the port, while the tree's root sits by the clock's registers, up to
+# 400 um away (run 9). Spread over that distance, along the row first and then across, the chain
+# also repeats the wire to the root.
+proc spread_delay_chain {clock} {
+  set block [ord::get_db_block]
+  set chain {}
+  set net [$block findNet $clock]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "flow: $clock delay chain ends in [llength $loads] loads"
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match clkdelay_$clock* [$inst getName]]} {
+      break
+    }
+    lappend chain $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  lassign [[lindex $chain 0] getLocation] start_x start_y
+  lassign [$inst getLocation] root_x root_y
+  set across [expr {abs($root_x - $start_x)}]
+  set length [expr {$across + abs($root_y - $start_y)}]
+  set count [llength $chain]
+  for {set i 1} {$i < $count} {incr i} {
+    set distance [expr {$length * $i / $count}]
+    if {$distance <= $across} {
+      set x [expr {$start_x + ($root_x > $start_x ? 1 : -1) * $distance}]
+      set y $start_y
+    } else {
+      set x $root_x
+      set y [expr {$start_y + ($root_y > $start_y ? 1 : -1) * ($distance - $across)}]
+    }
+    [lindex $chain $i] setLocation [expr {round($x)}] [expr {round($y)}]
+  }
+  detailed_placement
+  return [expr {$length / double([$block getDbUnitsPerMicron])}]
+}
+
 # Delay a clock's root until its registers meet another clock's mean arrival
 # Each pair in clock_alignment names the clock to delay and the one that it follows; the delay
 # per buffer is measured after the first one, at the first corner.
@@ -44,6 +93,27 @@ if {[info exists clock_alignment]} {
     }
     puts [format "flow: %s delayed by %d buffers of %.1f ps, %.1f ps from %s at %s" \
       $follower $count $step $gap $leader $corner]
+
+    # Spread the chain, then make up the delay that the shorter wires lose
+    set added 0
+    while {$count > 0} {
+      set length [spread_delay_chain $follower]
+      estimate_parasitics -placement
+      set before $gap
+      set gap [expr {[mean_clock_arrival $leader $corner] - [mean_clock_arrival $follower $corner]}]
+      puts [format "flow: %s chain of %d spread over %.0f um, %.1f ps from %s" $follower $count $length $gap $leader]
+      if {$added && $gap >= $before} {
+        error "flow: a delay buffer on the spread $follower chain gains nothing"
+      }
+      if {$gap <= $clock_alignment_tolerance || $gap <= $step / 2} {
+        break
+      }
+      set added 1
+      insert_buffer -buffer_cell $clock_delay_cell -net [get_nets -of_objects [get_ports $follower]] \
+        -buffer_name clkdelay_$follower -net_name clkdelay_$follower
+      incr count
+      detailed_placement
+    }
   }
   read_tree_constraints
   estimate_parasitics -placement

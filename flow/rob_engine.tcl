@@ -128,7 +128,12 @@ lappend test_ports scan_in*
 set clock_alignment {clk_axil clk_core}
 set clock_alignment_tolerance 5.0
 set clock_delay_cell BUFx12_ASAP7_75t_$flop_threshold
-set bank_alignment_cells [lmap cell {BUFx8 BUFx12 BUFx16f BUFx24} {format %s_ASAP7_75t_R $cell}]
+# The regular threshold slows the banks that the tree reaches early; the tree's own threshold
+# speeds those that it reaches late, which the west banks are by about 16 ps (run 9).
+set bank_alignment_cells {}
+foreach vt [list R $flop_threshold] {
+  lappend bank_alignment_cells {*}[lmap cell {BUFx8 BUFx12 BUFx16f BUFx24} {format %s_ASAP7_75t_%s $cell $vt}]
+}
 
 # Hold repair
 # The port budgets count from a register clocked 600 ps behind the clock port, so the 5% derates
@@ -158,3 +163,9 @@ set balance_hold_margin 11
 # A large ECO round near the banks' corners can leave the router a few violations; further calls
 # from the standing wires clear them.
 set eco_route_rounds 3
+
+# Routing
+# Wires from ports within 5 um of a bank cross it on M7 side by side; this spacing leaves
+# a free track either side of each.
+set crossing_port_spacing 0.096
+set crossing_port_reach 5.0
