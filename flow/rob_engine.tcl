@@ -142,16 +142,18 @@ foreach vt [list R $flop_threshold] {
 lappend hold_cells {*}[lmap size {1 2 3 4} {format HB%sxp67_ASAP7_75t_R $size}]
 
 # Margins of the input ports' ends in the ECO's balancing
-# Sign-off reads their setup a few ps below the router's extraction, and flat timing, which counts
-# their budgets from the mean over both levels' registers, moves them by the banks' offset from
-# the engine's mean. Most input ends hold far more than 15 ps, and the balancing trades a delay
-# cell of theirs for setup.
-set balance_port_margins {13 15}
+# Flat timing counts the port budgets from the mean over both levels' registers, and the west banks'
+# registers lie up to 17 ps after the engine's at SS, so it reads these ends about 8 ps lower in
+# setup than the engine's own timing (run 9). Most input ends hold far more than 11 ps, and the
+# balancing trades a delay cell of theirs for setup.
+set balance_port_margins {19 11}
 
 # Sign-off times one corner a session, each with a reference register of its own, and read the end
 # behind rtx_ready 6.9 ps lower in setup and 5.1 ps higher in hold than the flow's two-corner
-# session (engine of commit 406a70d). That end alone is balanced to those offsets.
-set balance_port_overrides {rtx_ready {20 8}}
+# session (engine of commit 406a70d), while flat timing read it 7.7 ps lower in setup and as high
+# in hold. Its window leaves about 20 ps to share in flat timing, so the end is balanced to 10 ps
+# of hold in the flow and the rest goes to setup.
+set balance_port_overrides {rtx_ready {19 10}}
 
 # Hold margins of the ECO
 # As in the bank, the router's repair stops at 4 ps and the balancing takes the ends to 11 ps,
