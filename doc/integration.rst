@@ -3,7 +3,7 @@ Bangweulu-ROB integration notes
 
 Bangweulu-ROB is one hardened block, placed 32 times on the die, once behind each group of four 400GbE ports. It takes beats from four ingress port pipelines on its west edge, sends results to the replication stage and retransmit requests to the control-packet injector on its east edge, and is configured over AXI4-Lite on its north edge. Inside, eight copies of the bank partition ``rob_bank`` stand in two rows along a spine that holds the engine's own logic. The protocols and registers are specified in Bangweulu-ROB interface, and the floorplan, clocking and budgets are derived in Bangweulu-ROB design plan. These notes give what you must provide around the engine and what you receive from it.
 
-In the floorplan of run 7 the engine's die is 898.56 x 449.28 um and each bank is 180.00 x 166.32 um, with ``LANES`` at 8. The outline follows every synthesis. Take it, and the pin positions, from the abstract of the build that you receive.
+In the floorplan of runs 7 to 12 the engine's die is 898.56 x 449.28 um and each bank is 180.00 x 166.32 um, with ``LANES`` at 8. The outline follows every synthesis. Take it, and the pin positions, from the abstract of the build that you receive.
 
 Clocks
 ------
@@ -25,7 +25,7 @@ The two clocks are timed as one synchronous pair, and the engine has no synchron
 
 Both clock pins are on M7 at the middle of the north edge, above B2, and their wires cross that bank to the root of the engine's tree in the spine. Drive each pin from a clock buffer at least as strong as ``BUFx8_ASAP7_75t_R``, which the engine's timing assumes.
 
-The engine's tree balances its port registers to one mean arrival. In run 7 it also sizes the clock driver of each bank until the bank's registers meet the same mean. ``clk_axil`` has a tree of its own, delayed at its root until its registers meet the mean of ``clk_core``. The engine's sign-off in run 7 found the port registers within 9.8 ps of their mean at every corner, and a worst clock-pin slew of 47.3 ps at TT against a limit of 60 ps.
+The engine's tree balances its port registers to one mean arrival. It also sizes the clock driver of each bank until the bank's registers come as near the same mean as a driver can bring them. ``clk_axil`` has a tree of its own, delayed at its root by a chain of buffers, spread from the pin to the root, until its registers meet the mean of ``clk_core``. The engine's sign-off in run 12 found the port registers within 17.0 ps of their mean at every corner, and a worst clock-pin slew of 31.1 ps at TT against a limit of 60 ps.
 
 Resets
 ------
@@ -81,7 +81,7 @@ Budgets count from the mean clock arrival at the engine's port registers. The re
 
 In shift mode every port but AXI4-Lite has 3,000 ps of the 10 ns period outside the engine on ``clk_core``, and AXI4-Lite the same on ``clk_axil``.
 
-The engine's sign-off in run 7 met setup by +7.2 ps at SS, on an ingress port (``ing_desc[125]``), and hold by +11.4 ps at FF, on ``rtx_ready``.
+The engine's sign-off in run 12 met setup by +12.2 ps (``rtx_ready``, +18.3 ps in the flow; the ingress ports +23.2 ps) at SS and hold by +9.2 ps (AXI4-Lite input ``s_axil_wdata[23]``, +11.5 ps in the flow) at FF.
 
 Bank partition budgets
 ----------------------
@@ -116,7 +116,7 @@ The table gives the hand estimates of the design plan at SS. Each side takes hal
 
 In shift mode every bank pin has 3,000 ps of the 10 ns period outside the bank, with 25 ps for hold at the register-fed inputs and 0 ps at the scan inputs, which come from the tester through the engine's scan ports in both modes. ``make handoff`` lists these budgets bus by bus in ``rob_bank_budgets.csv`` (see Hand-off views).
 
-The bank's sign-off in run 7 met setup by +20.0 ps at SS and hold by +6.4 ps at FF. Flat timing across both levels checks the budgets on the built layouts. In run 7 it read +9.3 ps of setup and +28.7 ps of hold at SS, and +136.4 ps of setup and +7.1 ps of hold at FF.
+The bank's sign-off in run 12 met setup by +19.6 ps at SS and hold by +10.6 ps at FF. Flat timing across both levels checks the budgets on the built layouts. In run 12 it read +10.6 ps of setup and +30.9 ps of hold at SS, and +134.8 ps of setup and +9.7 ps of hold at FF.
 
 Neighbours
 ----------
@@ -149,7 +149,7 @@ While ``rtx_ready`` is high and ``TIMEOUT`` is at least 8, the first report of a
 Floorplan and pins
 ------------------
 
-In the floorplan of run 7 the spine runs between the bank rows from y 168.48 to 280.80 um. Every interface keeps to its edge, as below. The positions are those of the pins in the final DEF of that run.
+In the floorplan of runs 7 to 12 the spine runs between the bank rows from y 168.48 to 280.80 um. Every interface keeps to its edge, as below. The positions are those of the pins in the final DEF of that run.
 
 .. list-table::
    :header-rows: 1
@@ -201,14 +201,14 @@ Sign-off takes power from the testbench's sustained workload, in functional mode
      - Power
      - Source
    * - engine with its eight banks
-     - 500.03 mW
-     - engine sign-off, run 7
+     - 499.61 mW
+     - engine sign-off, run 12
    * - each bank
-     - 56.33 mW
-     - bank sign-off, run 7
+     - 56.37 mW
+     - bank sign-off, run 12
    * - engine level alone
      - about 49 mW
-     - 500.03 mW less 8 x 56.33 mW
+     - 499.61 mW less 8 x 56.37 mW
 
 The SRAM share comes from the typical-only ``fakeram_256x128`` view. These figures and the IR drops below are therefore estimates.
 
@@ -227,18 +227,18 @@ The specification allows a static drop of 3% per rail from the bumps to every ce
      - Source
    * - engine
      - 2%
-     - 1.35% (9.41 mV at ``u_bank2``)
-     - 1.36% (9.50 mV at ``u_bank2``)
-     - engine sign-off, run 7
+     - 1.44% (10.1 mV at ``u_bank2``)
+     - 1.71% (11.9 mV at ``u_bank2``)
+     - engine sign-off, run 12
    * - bank
      - 1%
      - 0.83%
      - 0.94%
-     - bank sign-off, run 7
+     - bank sign-off, run 12
    * - sum
      - 3%
-     - 2.18%
-     - 2.30%
+     - 2.27%
+     - 2.65%
      -
 
 Keep-out
@@ -251,7 +251,7 @@ Scan and test mode
 
 Full scan has 40 chains, shifted at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` high. The scan ports stand with the clocks and resets at the centre of the north edge, on M7. In functional use hold ``scan_en`` and ``test_mode`` at 0 and the scan inputs still. The functional constraints take the scan inputs as constant, and the engine's functional timing view has no arcs on them.
 
-The flow stitches the chains by location after global placement and keeps the flip-flops of each clock gate together. The chain lengths below are those of the chain reports of run 7.
+The flow stitches the chains by location after global placement and keeps the flip-flops of each clock gate together. The chain lengths below are those of the chain reports of runs 7 and 12.
 
 .. list-table::
    :header-rows: 1
@@ -485,8 +485,8 @@ The read-back does not cover the following:
 Known misses
 ------------
 
-- The input ports hold the engine's thinnest margins, +7.2 ps of setup at SS on the ingress ports and +11.4 ps of hold at FF on ``rtx_ready`` in sign-off, and +7.1 ps of hold at FF in flat timing (run 7). A driver weaker than ``BUFx2_ASAP7_75t_R``, or a wire longer than the budgets allow, will fail these paths first.
-- Release 1.1 builds the layouts of run 7 again. The bank's whole sign-off of it ends in SIGNOFF PASS (run 10). The engine's checks have all passed on these layouts, but over three runs (7, 8 and 10), with no whole run that gives a verdict. Its margins are those of run 7 above.
+- The input ports hold the engine's thinnest margins, and ``rtx_ready`` the thinnest of them: +12.2 ps of setup at SS in sign-off and +9.7 ps of hold at FF in flat timing, while the AXI4-Lite inputs hold +9.2 ps at FF in sign-off (run 12). A driver weaker than ``BUFx2_ASAP7_75t_R``, or a wire longer than the budgets allow, will fail these paths first.
+- The clock, reset and test pins stand at the middle of the north edge, over bank 2, so their wires cross that bank on M7 for about 170 um before they reach a cell. Drive the scan inputs as the timing assumes, from ``BUFx2_ASAP7_75t_R`` or stronger: sign-off read the worst of these wires at 244.5 ps (``scan_in``'s port buffer ``input14201``) at SS against its limit of 320 ps.
 - The cause of the timing model's optimism, up to 8.7 ps of setup at the functional ports and 39 ps at the scan outputs, has not been traced (see Reading the views back).
 - ``fakeram_256x128`` has a typical view only. Every power, IR and timing figure that passes through the SRAMs is an estimate.
 - The bank's 25 ps input hold budget rests on the engine driving every bank input from a spine register. Only flat timing checks it.

@@ -830,7 +830,7 @@ The plan gives 8 x 37,000 + 28,500 = 324,500 synthesized cells at 16 lanes. ``LA
 
 The first placement (run 1) counted 386,316 cells over both levels at 16 lanes, 21% over 320,000. A lane took about 1,290 cells at 16 lanes and 1,570 at 8 in its own synthesis, so 8 lanes take about 8,000 cells off each bank and bring the estimate to about 322,000. ``LANES`` is therefore 8. A bank then drains 0.5 beat per cycle, which keeps pace with ingress but leaves no headroom after a retransmission. The sustained workload of the testbench still reached ``ingress_rate_pct`` 99.53 at ``N`` = 8 in run 1, and the one-bank run measured a drain rate of 0.500.
 
-At 8 lanes, run 7 counts 322,657 cells as placed over both levels, 0.8% over 320,000. Its final layouts hold 343,000 (53,408 + 8 x 36,199), 7% over, because the clock trees, the port buffers and the hold and timing repair that follow placement add about 20,300 cells, of which 15,400 are hold buffers (7,407 in the engine and 1,003 in each bank). ``LANES`` is at its floor, so the planned size of the design is the measured one: about 323,000 cells as placed and 343,000 in the final layouts. Synthesis counts below leave out the SRAM macros and the bank instances.
+At 8 lanes, run 7 counts 322,657 cells as placed over both levels, 0.8% over 320,000. Its final layouts hold 343,000 (53,408 + 8 x 36,199), 7% over, because the clock trees, the port buffers and the hold and timing repair that follow placement add about 20,300 cells, of which 15,400 are hold buffers (7,407 in the engine and 1,003 in each bank). Run 12 counts 324,530 as placed and 342,330 in its final layouts (50,778 + 8 x 36,444), with 4,574 hold buffers in the engine. ``LANES`` is at its floor, so the planned size of the design is the measured one: about 323,000 cells as placed and 342,000 in the final layouts. Synthesis counts below leave out the SRAM macros and the bank instances.
 
 .. list-table::
    :header-rows: 1
@@ -852,10 +852,10 @@ At 8 lanes, run 7 counts 322,657 cells as placed over both levels, 0.8% over 320
      - 386,316 (run 1)
    * - both levels, as placed, 8 lanes
      - about 322,000, from run 1
-     - 323,574 (run 6), 322,657 (run 7)
+     - 323,574 (run 6), 322,657 (run 7), 324,530 (run 12)
    * - both levels, final layouts, 8 lanes
      -
-     - 346,155 (run 6), 343,000 (run 7, 53,408 + 8 x 36,199)
+     - 346,155 (run 6), 343,000 (run 7, 53,408 + 8 x 36,199), 342,330 (run 12, 50,778 + 8 x 36,444)
 
 Sign-off names
 --------------

@@ -3,7 +3,7 @@ Runs
 
 Each row is one layout run that decided something. WNS and TNS are setup slack at SS with 5% OCV, 10% on the SRAM view and 19 ps uncertainty, read in a fresh session from the saved database. Hold is at FF once a clock tree exists. Overflow is global-route overflow, DRC the router's violation count. Area is standard-cell area (macros apart). A record of each run is in the file named in the last column.
 
-The RTL was frozen at commit ``9aee572``, and runs 2 to 4 were built from it. Runs 5 and 6 are built from commit ``a62009c``'s RTL and runs 7 to 10 from that of commit ``5811466``; the README's RTL freeze section gives the changes.
+The RTL was frozen at commit ``9aee572``, and runs 2 to 4 were built from it. Runs 5 and 6 are built from commit ``a62009c``'s RTL and runs 7 to 12 from that of commit ``5811466``; the README's RTL freeze section gives the changes.
 
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run, written by ``signoff run ... --record``; sign-off's ``record`` check holds later runs to them.
 
@@ -250,3 +250,51 @@ The RTL was frozen at commit ``9aee572``, and runs 2 to 4 were built from it. Ru
      - 53,408
      - 7,642
      - ``r008_release.rst``
+   * - 11
+     - 82f487f
+     - rob_bank
+     - GDS, whole sign-off (PASS)
+     - +16.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 36,199
+     - 6,900
+     - ``r009_release.rst``
+   * - 11
+     - 82f487f
+     - rob_engine
+     - GDS, whole sign-off (PASS)
+     - +9.0
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 53,408
+     - 7,642
+     - ``r009_release.rst``
+   * - 12
+     - 6cc0fe9
+     - rob_bank
+     - GDS, whole sign-off (PASS)
+     - +16.8
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 36,444
+     - 6,918
+     - ``r009_release.rst``
+   * - 12
+     - 6cc0fe9
+     - rob_engine
+     - GDS, whole sign-off (PASS)
+     - +18.3
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 50,778
+     - 7,376
+     - ``r009_release.rst``
