@@ -14,12 +14,19 @@ module rob_seen
   output logic [SEQUENCE_BITS-1:0]              seen_seq
 );
 
+  localparam int PAIRS = PORTS * (PORTS - 1) / 2;
+
   logic [PORTS-1:0]                      input_valid;
   logic [PORTS-1:0][SEQUENCE_BITS-1:0]   input_seq;
-  logic [1:0]                            pair_valid;
-  logic [1:0][SEQUENCE_BITS-1:0]         pair_seq;
-  logic                                  best_valid;
-  logic [SEQUENCE_BITS-1:0]              best_seq;
+  logic [PORTS-1:0]                      order_valid;
+  logic [PORTS-1:0][SEQUENCE_BITS-1:0]   order_seq;
+  logic [PAIRS-1:0]                      order_later;
+  logic [PORTS-1:0]                      last_valid;
+  logic [PORTS-1:0][SEQUENCE_BITS-1:0]   last_seq;
+  logic [PAIRS-1:0]                      last_later;
+  logic [PORTS-1:0]                      raises;
+  logic [PORTS-1:0]                      chosen;
+  logic [SEQUENCE_BITS-1:0]              chosen_seq;
   logic                                  started;
   logic                                  reset_n;
 
@@ -36,6 +43,11 @@ module rob_seen
     return (distance != '0) & ~distance[SEQUENCE_BITS-1];
   endfunction
 
+  // index of the pair of ports a and b, with a above b
+  function automatic int pair(input int a, input int b);
+    return a * (a - 1) / 2 + b;
+  endfunction
+
   // register the candidates
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
@@ -46,33 +58,43 @@ module rob_seen
     input_seq <= beat_seq;
   end
 
-  // reduce pairs of ports
+  // order each pair of candidates
+  // Two beats that both raise SEEN_SEQ lie within 2^27 of each other, so their own order is
+  // their order of distance from SEEN_SEQ. SEEN_SEQ itself is only known in the last stage.
   always_ff @(posedge clk_core) begin
-    for (int h = 0; h < 2; h++) begin
-      if (!reset_n) begin
-        pair_valid[h] <= 1'b0;
-      end else begin
-        pair_valid[h] <= input_valid[2*h] | input_valid[2*h+1];
-      end
-      if (input_valid[2*h+1] && (!input_valid[2*h] || ahead(input_seq[2*h+1], input_seq[2*h]))) begin
-        pair_seq[h] <= input_seq[2*h+1];
-      end else begin
-        pair_seq[h] <= input_seq[2*h];
+    if (!reset_n) begin
+      order_valid <= '0;
+      last_valid <= '0;
+    end else begin
+      order_valid <= input_valid;
+      last_valid <= order_valid;
+    end
+    order_seq <= input_seq;
+    last_seq <= order_seq;
+    last_later <= order_later;
+    for (int a = 1; a < PORTS; a++) begin
+      for (int b = 0; b < a; b++) begin
+        order_later[pair(a, b)] <= ahead(input_seq[a], input_seq[b]);
       end
     end
   end
 
-  // reduce the pairs
-  always_ff @(posedge clk_core) begin
-    if (!reset_n) begin
-      best_valid <= 1'b0;
-    end else begin
-      best_valid <= |pair_valid;
+  // take the beat farthest ahead of those that raise SEEN_SEQ, the lowest port among equals
+  always_comb begin
+    for (int a = 0; a < PORTS; a++) begin
+      raises[a] = last_valid[a] && ahead(last_seq[a], seen_seq);
     end
-    if (pair_valid[1] && (!pair_valid[0] || ahead(pair_seq[1], pair_seq[0]))) begin
-      best_seq <= pair_seq[1];
-    end else begin
-      best_seq <= pair_seq[0];
+    chosen_seq = '0;
+    for (int a = 0; a < PORTS; a++) begin
+      chosen[a] = raises[a];
+      for (int b = 0; b < PORTS; b++) begin
+        if (b < a) begin
+          chosen[a] = chosen[a] && !(raises[b] && !last_later[pair(a, b)]);
+        end else if (b > a) begin
+          chosen[a] = chosen[a] && !(raises[b] && last_later[pair(b, a)]);
+        end
+      end
+      chosen_seq = chosen_seq | (chosen[a] ? last_seq[a] : '0);
     end
   end
 
@@ -84,8 +106,8 @@ module rob_seen
     end else if (!started) begin
       started <= 1'b1;
       seen_seq <= cfg_base_seq - SEQUENCE_BITS'(1);
-    end else if (best_valid && ahead(best_seq, seen_seq)) begin
-      seen_seq <= best_seq;
+    end else if (raises != '0) begin
+      seen_seq <= chosen_seq;
     end
   end
 

@@ -192,7 +192,7 @@ module rob_window
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       seen_behind <= 1'b1;
-      seen_far <= 1'b0;
+      seen_far <= 1'b1;
       seen_rows <= '0;
     end else begin
       seen_behind <= seen_distance[SEQUENCE_BITS-1];
@@ -222,7 +222,9 @@ module rob_window
         reached[row] <= 1'b0;
         row_freed[row] <= 1'b0;
       end else begin
-        reached[row] <= open && !settle && !seen_behind && (seen_far || 3'(row - base_row) <= seen_rows);
+        // A row is at or below SEEN_SEQ while the distance less its offset stays under 2^27, so a
+        // distance just past 2^27 still reaches the rows ahead of the distance's own row.
+        reached[row] <= open && !settle && (seen_behind ^ (seen_far || 3'(row - base_row) <= seen_rows));
         row_freed[row] <= free && base_row == 3'(row);
       end
     end
