@@ -27,7 +27,7 @@ test-model: model-test
 # testbench on the RTL at both levels, as sign-off runs it
 test-function:
 	@echo "test: sign-off function checks of the bank"
-	$(SIGNOFF) run signoff/rob_bank.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_bank_function
+	$(SIGNOFF) run signoff/rob_bank.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_bank_function
 	@echo "test: sign-off function checks of the engine"
 	$(SIGNOFF) run signoff/rob_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_engine_function
 
