@@ -39,8 +39,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 400 $data_inputs
 set_input_delay {*}$outside -min 25 $data_inputs
-# The scan inputs come from the tester through the engine's scan ports, so they keep the hold
-# budget of shift mode here too, where the flow repairs their paths.
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# The scan inputs and the scan enable come from the tester through the engine's scan ports, so
+# they keep the hold budget of shift mode here too, where the flow repairs their paths.
+set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside -max 400 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

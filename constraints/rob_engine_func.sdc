@@ -73,8 +73,9 @@ set_output_delay {*}$axil_outside -min 0 $axil_outputs
 
 # scan ports, idle in this mode
 # The tester holds them still while scan is off, so the outside takes only 10 ps of the cycle.
-set_input_delay {*}$core_outside -max 10 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+# The hold budget is shift mode's, which the flow repairs with the cases lifted.
+set_input_delay {*}$core_outside -max 10 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$core_outside -max 10 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 

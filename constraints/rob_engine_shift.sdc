@@ -11,10 +11,9 @@ set_clock_uncertainty -setup 29 -from [get_clocks clk_axil] -to [get_clocks clk_
 set_clock_uncertainty -hold 18 -from [get_clocks clk_core] -to [get_clocks clk_axil]
 set_clock_uncertainty -hold 18 -from [get_clocks clk_axil] -to [get_clocks clk_core]
 
-# scan on
-# Shift mode holds the scan enable high.
-set_case_analysis 1 [get_ports scan_en]
-# Shift mode lets the reset pins act at once.
+# test mode on
+# Shift mode lets the reset pins act at once. The scan enable stays free, so that its tester
+# budget is timed into every scan flip-flop and clock gate, at shift and capture edges alike.
 set_case_analysis 1 [get_ports test_mode]
 
 # derates

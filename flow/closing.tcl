@@ -103,3 +103,40 @@ proc report_stage {stage} {
   puts $channel $line
   close $channel
 }
+
+# Repair hold at the scan enable's ends
+# The functional constraints hold scan_en low, so the timing repairs never see its tree, while
+# shift mode times it with a hold budget of 0 ps. Its functional budget is the same, so with the
+# case lifted its ends show shift mode's hold checks. Each round puts the slowest delay cell before
+# the failing pins of each net. Returns the count of cells added.
+proc repair_scan_enable_hold {margin} {
+  set cell [lindex $::hold_cells end]
+  set added 0
+  for {set round 1} {$round <= 6} {incr round} {
+    unset_case_analysis [get_ports scan_en]
+    set failing {}
+    set worst 1e3
+    foreach corner $::corners {
+      foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -scene $corner \
+                      -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [$path pin]
+        set worst [expr {min($worst, [$path slack] / 1e-12)}]
+        set net [get_full_name [get_nets -of_objects $pin]]
+        if {![dict exists $failing $net] || $pin ni [dict get $failing $net]} {
+          dict lappend failing $net $pin
+        }
+      }
+    }
+    puts [format "flow: scan enable hold round %d: %d nets, worst %.1f ps" $round [dict size $failing] $worst]
+    if {![dict size $failing]} {
+      break
+    }
+    dict for {net pins} $failing {
+      insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name scan_enable_hold \
+        -net_name scan_enable_hold
+      incr added
+    }
+  }
+  read_tree_constraints
+  return $added
+}

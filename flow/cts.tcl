@@ -173,6 +173,7 @@ repair_limits $limit_margin
 repair_timing -setup -setup_margin $setup_margin
 allow_hold_cells
 repair_timing -hold -hold_margin $hold_margin
+puts "flow: [repair_scan_enable_hold $hold_margin] delay cells on the scan enable"
 
 # Legalize the new cells
 detailed_placement

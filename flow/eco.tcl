@@ -145,6 +145,14 @@ if {!$eco_done} {
   route_changes $before
 }
 
+# Repair hold at the scan enable's ends on the routed wires
+extract_routed 8_eco_scan_enable
+set before [instance_snapshot]
+global_route -start_incremental
+allow_hold_cells
+puts "flow: [repair_scan_enable_hold $eco_hold_margin] delay cells on the scan enable"
+route_changes $before
+
 # Balance the ends that miss a margin at either corner
 # The repairs above leave ends whose setup and hold windows are both narrow; see balance.tcl.
 # A change can reroute a net that other ends share, so balancing runs again on the new wires.

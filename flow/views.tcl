@@ -37,6 +37,9 @@ if {$routed} {
 }
 
 # Write the timing model of this corner
+# The scan enable is freed, so that the model carries its checks for the parent's shift mode. The
+# parent's functional mode holds it low at its own port.
+unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name ${level}_$view $views/${level}_$view.lib
 puts "flow: wrote $views/${level}_$view.lib"
 
