@@ -208,11 +208,11 @@ The models needed these rules, which the interface specification and the design 
 Reference model
 ---------------
 
-``model/rob_model.py`` is the bit-exact reference. ``reduce_element`` sums BF16 elements in contributor order in FP32 with ``numpy.float32`` and rounds to BF16 (nearest even, overflow to infinity, every NaN to ``0x7FC0``). ``Engine`` applies the window, drop, completion, duplicate, row-free and timer rules at transaction level: ``present`` takes one beat presented with a credit and returns its verdict, ``send`` returns the result of ``B`` and advances the window, and ``tick`` advances every running timer by one tick of 16 cycles and returns the hole reports it raises. ``SEEN_SEQ`` and the counters ``DROP_BANK``, ``RESULTS`` and ``HOLE_REPORTS`` are kept as the registers define them. ``CreditWaits`` applies the interface's credit wait rule to the ``ing_req`` counts and ``ing_credit`` bits of each cycle and returns the pairs whose wait goes over 37 cycles. Running the file prints a short self-test.
+``model/rob_model.py`` is the bit-exact reference. ``reduce_element`` sums BF16 elements in contributor order in FP32 with ``numpy.float32`` and rounds to BF16 (nearest even, overflow to infinity, every NaN to ``0x7FC0``). ``Engine`` applies the window, drop, completion, duplicate, row-free and timer rules at transaction level: ``present`` takes one beat presented with a credit and returns its verdict, ``present_cycle`` takes the beats of one cycle, which are each compared with ``SEEN_SEQ`` as it stood before that cycle, ``send`` returns the result of ``B`` and advances the window, and ``tick`` advances every running timer by one tick of 16 cycles and returns the hole reports it raises. ``SEEN_SEQ`` and the counters ``DROP_BANK``, ``RESULTS`` and ``HOLE_REPORTS`` are kept as the registers define them. ``CreditWaits`` applies the interface's credit wait rule to the ``ing_req`` counts and ``ing_credit`` bits of each cycle and returns the pairs whose wait goes over 37 cycles. Running the file prints a short self-test.
 
 ``tests/cases/reduction_vectors.hex`` is written by ``python3 model/rob_model.py --write-vectors tests/cases/reduction_vectors.hex`` and must not be edited. Each line holds ``N``, the elements of contributors 0 to 7 (unused ones 0) and the expected result, as 16-bit hex words that ``$readmemh`` reads. It has 20 hand-picked cases and 240 random ones, and a test checks that it matches the generator.
 
-``model/test_rob_model.py`` has 56 tests: hand-computed reductions (ties at ``1 + 2^-24``, FP32 rounding before BF16 rounding, subnormal sums, overflow on BF16 rounding, NaN payloads, signed zeros), a comparison of 3,485 random finite reductions against rounding from exact rationals, the window edges at ``B - 1``, ``B + 63`` and ``B + 64`` and across the 2^28 wrap, duplicates before, during and after reduction, the packet cut at the window edge, the timer and ``SEEN_SEQ`` rules, and credit waits at, over and far over the limit, with the limit compared with the testbench's. Each of these faults, put into a copy of the model, made at least one test fail:
+``model/test_rob_model.py`` has 59 tests: hand-computed reductions (ties at ``1 + 2^-24``, FP32 rounding before BF16 rounding, subnormal sums, overflow on BF16 rounding, NaN payloads, signed zeros), a comparison of 3,485 random finite reductions against rounding from exact rationals, the window edges at ``B - 1``, ``B + 63`` and ``B + 64`` and across the 2^28 wrap, duplicates before, during and after reduction, the packet cut at the window edge, the timer and ``SEEN_SEQ`` rules (beats of one cycle and of consecutive cycles, and a ``SEEN_SEQ`` 2^27 + 4 past the base, which starts the timer of every row), and credit waits at, over and far over the limit, with the limit compared with the testbench's. Each of these faults, put into a copy of the model, made at least one test fail:
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +238,11 @@ Reference model
    * - timer started at window entry
      - 4
    * - ``SEEN_SEQ`` raised by any later sequence, without the 2^27 limit
-     - 3
+     - 4
+   * - beats of one cycle taken one after the other in port order
+     - 1
+   * - timer start held back while the bank's oldest sequence is not at or below ``SEEN_SEQ``
+     - 1
 
 Where the RTL differs from the pipeline model
 ---------------------------------------------

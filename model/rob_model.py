@@ -191,14 +191,25 @@ class Engine:
         return bitmap
 
     def present(self, contributor, sequence, beat, data=0):
-        """One beat presented with a credit. Returns the verdict."""
-        sequence %= SEQUENCE_MODULUS
-        distance = sequence_distance(self.seen_seq, sequence)
-        if 0 < distance < SEQUENCE_HALF:
-            self.seen_seq = sequence
+        """One beat presented with a credit, alone in its cycle. Returns the verdict."""
+        return self.present_cycle([(contributor, sequence, beat, data)])[0]
+
+    def present_cycle(self, beats):
+        """Beats (contributor, sequence, beat, data) presented with credits in one cycle, in port order.
+
+        Each is compared with SEEN_SEQ as it stood before the cycle, and the one farthest ahead that
+        raises it is taken. Returns the verdicts in the same order.
+        """
+        beats = [(contributor, sequence % SEQUENCE_MODULUS, beat, data) for contributor, sequence, beat, data in beats]
+        ahead = [sequence_distance(self.seen_seq, sequence) for _, sequence, _, _ in beats]
+        raising = [distance for distance in ahead if 0 < distance < SEQUENCE_HALF]
+        if raising:
+            self.seen_seq = sequence_add(self.seen_seq, max(raising))
             for candidate in self.window:
                 self._start_timer(candidate)
+        return [self._take(*item) for item in beats]
 
+    def _take(self, contributor, sequence, beat, data):
         verdict = self._window_verdict(contributor, sequence, beat)
         if verdict != ACCEPTED:
             self.drop_bank += 1

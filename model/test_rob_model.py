@@ -283,6 +283,47 @@ def test_seen_seq_starts_below_base_and_follows_credited_beats():
     assert engine.seen_seq == 500
 
 
+def test_seen_seq_takes_the_beat_of_one_cycle_that_raises_it():
+    base = 1000
+    far = model.SEQUENCE_HALF + 5
+    engine = model.Engine(group_size=4, base_seq=base)
+    seen = engine.seen_seq
+    engine.present_cycle([(0, seen + 10, 0, 0), (0, seen + far, 0, 0)])
+    assert engine.seen_seq == seen + 10
+    seen = engine.seen_seq
+    engine.present_cycle([(1, seen + far, 1, 0), (1, seen + 10, 1, 0)])
+    assert engine.seen_seq == seen + 10
+    seen = engine.seen_seq
+    engine.present_cycle([(2, seen + far + 10, 2, 0), (2, seen + 10, 2, 0), (2, seen + far, 2, 0), (2, seen + 20, 2, 0)])
+    assert engine.seen_seq == seen + 20
+
+
+def test_seen_seq_takes_beats_of_consecutive_cycles_in_turn():
+    far = model.SEQUENCE_HALF + 5
+    engine = model.Engine(group_size=4, base_seq=1000)
+    seen = engine.seen_seq
+    engine.present(0, seen + 10, 0)
+    engine.present(0, seen + far, 0)
+    assert engine.seen_seq == (seen + far) % model.SEQUENCE_MODULUS
+    seen = engine.seen_seq
+    engine.present(0, seen + far, 1)
+    engine.present(0, seen + 10, 1)
+    assert engine.seen_seq == (seen + 10) % model.SEQUENCE_MODULUS
+
+
+def test_every_row_starts_its_timer_when_seen_seq_lies_far_past_the_base():
+    base = 5000
+    engine = model.Engine(group_size=5, base_seq=base, timeout=12)
+    engine.present(0, base + 5, 3)
+    engine.present(0, base + model.SEQUENCE_HALF + 4, 0)
+    assert engine.seen_seq == base + model.SEQUENCE_HALF + 4
+    reports = []
+    for _ in range(12):
+        reports += engine.tick()
+    assert sorted(r.sequence for r in reports) == list(range(base, base + model.WINDOW))
+    assert all(r.missing == 0b11111 and r.bank == r.sequence % model.BANKS for r in reports)
+
+
 def test_timer_starts_only_for_reached_sequences():
     engine = model.Engine(group_size=4, base_seq=0, timeout=2)
     engine.present(0, 1, 0)
