@@ -81,7 +81,7 @@
       "+test=reset_handshake",
       "+test=config",
       "+test=rtx_backpressure",
-      "+test=credit_wait +with_egress_pause"
+      "+test=credit_wait +with_egress_pause +with_far_timers +with_seen_order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,7 +4,7 @@ BENCH_DIR := $(BUILD)/tb
 BENCH_TOP := rob_engine_tb
 # These runs are on the RTL alone, so the bench is built with ROB_TB_RTL, which counter_wrap needs for its preload.
 BENCH_FILES := tb/bench_rtl.f
-BENCH_TESTS := workload n8 onebank loss edges fp core_reset axil_reset reset_handshake config rtx_backpressure credit_wait egress_pause counter_wrap
+BENCH_TESTS := workload n8 onebank loss edges fp core_reset axil_reset reset_handshake config rtx_backpressure credit_wait egress_pause counter_wrap seen_order far_timers
 BENCH_PERIOD_NS ?= 0.64
 BENCH_JOBS ?= 2
 

@@ -31,6 +31,8 @@ module rob_engine_tb;
   localparam real    RATE_GOAL = 99.0;
   localparam int     DRAIN_SLACK = 4;
   localparam int     PAUSE_RESULTS = 32;
+  localparam int unsigned SEQUENCE_HALF = 1 << (SEQUENCE_BITS - 1);
+  localparam int     FAR_SEEN_TIMEOUT = 12;
 
   // rtx_ready patterns
   localparam int READY_ALWAYS = 0;
@@ -208,6 +210,9 @@ module rob_engine_tb;
   int              generators_running;
   bit              skip_slot [int];
   bit              withheld_slot [int];
+
+  // SEEN_SEQ has read other than expected
+  bit              seen_diverged;
 
   // retransmit agent
   typedef struct packed {
@@ -2245,6 +2250,363 @@ module rob_engine_tb;
     end
   endtask
 
+  // SEEN_SEQ after beats presented in the given cycles. The beats of one cycle are each compared with
+  // SEEN_SEQ as it stood before that cycle, and the one farthest ahead that raises it is taken.
+  function automatic int unsigned seen_after(input int unsigned seen, input int unsigned sequences [$],
+                                             input longint cycles [$]);
+    longint      order [$];
+    int unsigned distance;
+    int unsigned farthest;
+    order = cycles.unique();
+    order.sort();
+    foreach (order[k]) begin
+      farthest = 0;
+      foreach (sequences[i]) begin
+        distance = seq_distance(seen, sequences[i]);
+        if (cycles[i] == order[k] && distance < SEQUENCE_HALF && distance > farthest) begin
+          farthest = distance;
+        end
+      end
+      seen = seq_add(seen, farthest);
+    end
+    return seen;
+  endfunction
+
+  // Push single beats, each a given number of cycles after the first, and return the cycles at which they
+  // were presented with their credits
+  task automatic present_beats(input int ports [$], input logic [DESC_BITS-1:0] descs [$], input int lags [$],
+                               output longint presented [$]);
+    beat_t  item;
+    longint limit;
+    int     last_lag;
+    bit     waiting;
+    item.salt = current_salt;
+    item.mode = data_mode[1:0];
+    item.corrupt = 1'b0;
+    last_lag = 0;
+    foreach (descs[i]) begin
+      scoreboard.watch_count[descs[i]] = 0;
+      if (lags[i] > last_lag) begin
+        last_lag = lags[i];
+      end
+    end
+
+    // push between edges, so that each count rises in a known cycle
+    for (int step = 0; step <= last_lag; step++) begin
+      @(negedge clk_core);
+      foreach (descs[i]) begin
+        if (lags[i] == step) begin
+          item.desc = descs[i];
+          sender.push_beat(ports[i], item);
+        end
+      end
+    end
+
+    // wait for every beat to be presented
+    limit = scoreboard.cycle + 200;
+    do begin
+      @(posedge clk_core);
+      waiting = 1'b0;
+      foreach (descs[i]) begin
+        waiting |= (scoreboard.watch_count[descs[i]] == 0);
+      end
+    end while (waiting && scoreboard.cycle < limit);
+    presented.delete();
+    foreach (descs[i]) begin
+      if (scoreboard.watch_count[descs[i]] == 0) begin
+        fail($sformatf("beat %h on port %0d not presented within 200 cycles", descs[i], ports[i]));
+      end
+      presented.push_back(scoreboard.watch_first[descs[i]]);
+    end
+  endtask
+
+  // Read SEEN_SEQ once its stages have taken every beat, and compare it with the rule and with the scoreboard
+  // The next beats are placed from the value read, so after a wrong value the scoreboard is no longer compared.
+  task automatic check_seen(input string what, input int unsigned expected, output int unsigned seen);
+    logic [31:0] data;
+    wait_cycles(40);
+    register_read(REG_SEEN_SEQ, data);
+    seen = data;
+    if (data !== 32'(expected)) begin
+      fail($sformatf("%s: SEEN_SEQ reads %0d, expected %0d", what, data, expected));
+      seen_diverged = 1'b1;
+    end
+    if (!seen_diverged && scoreboard.seen_max != expected) begin
+      fail($sformatf("%s: scoreboard holds SEEN_SEQ %0d, expected %0d", what, scoreboard.seen_max, expected));
+    end
+  endtask
+
+  // Move SEEN_SEQ to a target with single beats, none raising it by more than 2^27 - 1
+  task automatic move_seen(input int unsigned target, inout int unsigned seen);
+    int unsigned          step;
+    logic [DESC_BITS-1:0] desc;
+    longint               presented [$];
+    int                   hops;
+    hops = 0;
+    while (seen != target && hops < 4 && error_count < ERROR_STOP) begin
+      step = (seq_distance(seen, target) < SEQUENCE_HALF) ? target : seq_add(seen, SEQUENCE_HALF - 1);
+      desc = make_desc(step, 0, 8 + hops);
+      present_beats('{hops % PORTS}, '{desc}, '{0}, presented);
+      check_seen($sformatf("beat %0d ahead of SEEN_SEQ", seq_distance(seen, step)), step, seen);
+      hops++;
+    end
+    $display("[%s] cycle %0d: SEEN_SEQ moved to %0d with %0d beats", test_name, scoreboard.cycle, seen, hops);
+  endtask
+
+  // Present beats at offsets from SEEN_SEQ on the given ports, spaced by whole cycles, and check SEEN_SEQ.
+  // A port's credit comes one or two cycles after its count, by the allocator's rotation, so from idle a
+  // port can reach only three of every four cycles and no four single beats meet in one. Each try starts
+  // in the next phase of the rotation and moves the later beats by a cycle either way, until the beats
+  // come as wanted. Every try is checked.
+  task automatic seen_case(input string name, input int ports [$], input int unsigned offsets [$],
+                           input int spacing [$], inout int unsigned seen, inout int beat_count);
+    logic [DESC_BITS-1:0] descs [$];
+    int unsigned          sequences [$];
+    int unsigned          previous;
+    int                   lags [$];
+    int                   skew [3] = '{0, -1, 1};
+    int                   tries;
+    int                   combination;
+    int                   lowest;
+    longint               presented [$];
+    bit                   reached;
+    string                timing;
+    reached = 1'b0;
+    tries = PORTS;
+    for (int i = 1; i < offsets.size(); i++) begin
+      tries *= 3;
+    end
+    for (int attempt = 0; attempt < tries && !reached && error_count < ERROR_STOP; attempt++) begin
+      while (scoreboard.cycle % PORTS != attempt % PORTS) begin
+        @(posedge clk_core);
+      end
+      descs.delete();
+      sequences.delete();
+      lags.delete();
+      combination = attempt / PORTS;
+      lowest = 0;
+      foreach (offsets[i]) begin
+        sequences.push_back(seq_add(seen, offsets[i]));
+        descs.push_back(make_desc(sequences[i], beat_count % 4, (beat_count / 4) % BEATS_PER_PACKET));
+        beat_count++;
+        lags.push_back(spacing[i]);
+        if (i > 0) begin
+          lags[i] += skew[combination % 3];
+          combination /= 3;
+        end
+        if (lags[i] < lowest) begin
+          lowest = lags[i];
+        end
+      end
+      foreach (lags[i]) begin
+        lags[i] -= lowest;
+      end
+      present_beats(ports, descs, lags, presented);
+
+      // judge every try by the cycles in which its beats came
+      reached = 1'b1;
+      timing = "";
+      foreach (presented[i]) begin
+        reached &= (presented[i] - presented[0] == longint'(spacing[i]));
+        timing = {timing, $sformatf(" %0d", presented[i] - presented[0])};
+      end
+      previous = seen;
+      check_seen(name, seen_after(seen, sequences, presented), seen);
+      $display("[%s] cycle %0d: %s, try %0d, cycles%s: SEEN_SEQ %0d, %0d past the value before", test_name,
+               scoreboard.cycle, name, attempt, timing, seen, seq_distance(previous, seen));
+    end
+    if (!reached) begin
+      fail($sformatf("%s: beats never presented with the wanted spacing", name));
+    end
+  endtask
+
+  // Beats 2^27 or more ahead of SEEN_SEQ next to beats that raise it, in one cycle and in consecutive cycles.
+  // Every sequence of the window ends complete and SEEN_SEQ just below the next base, as after ordinary traffic.
+  task automatic seen_order_phase(input int group_size);
+    localparam int unsigned NEAR = 10;
+    localparam int unsigned NEAR_MORE = 20;
+    localparam int unsigned FAR = SEQUENCE_HALF + 5;
+    localparam int unsigned FAR_MORE = SEQUENCE_HALF + 15;
+    int unsigned first;
+    int unsigned seen;
+    int          timeout;
+    int          beat_count;
+    logic [31:0] data;
+    wait_quiet(4000);
+    first = scoreboard.next_seq;
+    timeout = scoreboard.timeout;
+    beat_count = 0;
+
+    // stop reports while the tries leave sequences of the window incomplete
+    register_write(REG_TIMEOUT, 0);
+    register_write(REG_CONTROL, 32'h3);
+    scoreboard.timeout = 0;
+    scoreboard.far_raises = 1'b1;
+    wait_cycles(64);
+    register_read(REG_SEEN_SEQ, data);
+    seen = data;
+    $display("[%s] cycle %0d: beats far ahead of SEEN_SEQ %0d, window at %0d", test_name, scoreboard.cycle, seen, first);
+
+    // one cycle, both ways round within each pair of ports, and across the pairs
+    seen_case("one cycle, near on port 0, far on port 1", '{0, 1}, '{NEAR, FAR}, '{0, 0}, seen, beat_count);
+    seen_case("one cycle, far on port 0, near on port 1", '{0, 1}, '{FAR, NEAR}, '{0, 0}, seen, beat_count);
+    seen_case("one cycle, near on port 2, far on port 3", '{2, 3}, '{NEAR, FAR}, '{0, 0}, seen, beat_count);
+    seen_case("one cycle, far on port 2, near on port 3", '{2, 3}, '{FAR, NEAR}, '{0, 0}, seen, beat_count);
+    seen_case("one cycle, near on port 1, far on port 2", '{1, 2}, '{NEAR, FAR}, '{0, 0}, seen, beat_count);
+    seen_case("one cycle, far on port 0, near on port 3", '{0, 3}, '{FAR, NEAR}, '{0, 0}, seen, beat_count);
+
+    // one cycle, two beats that raise SEEN_SEQ next to one that does not, the farther on the lower or higher port
+    seen_case("one cycle, farther raise on port 0 of 0 to 2", '{0, 1, 2}, '{NEAR_MORE, FAR, NEAR}, '{0, 0, 0}, seen,
+              beat_count);
+    seen_case("one cycle, farther raise on port 3 of 1 to 3", '{1, 2, 3}, '{NEAR, FAR_MORE, NEAR_MORE}, '{0, 0, 0}, seen,
+              beat_count);
+    seen_case("one cycle, farther raise on port 2 of 0, 2, 3", '{0, 2, 3}, '{NEAR, NEAR_MORE, FAR}, '{0, 0, 0}, seen,
+              beat_count);
+    seen_case("one cycle, farther raise on port 1 of 0, 1, 3", '{0, 1, 3}, '{FAR_MORE, NEAR_MORE, NEAR}, '{0, 0, 0},
+              seen, beat_count);
+
+    // consecutive cycles take effect in turn
+    seen_case("near on port 0, far on port 1 a cycle later", '{0, 1}, '{NEAR, FAR}, '{0, 1}, seen, beat_count);
+    seen_case("far on port 0, near on port 1 a cycle later", '{0, 1}, '{FAR, NEAR}, '{0, 1}, seen, beat_count);
+    seen_case("near on port 3, far on port 2 a cycle later", '{3, 2}, '{NEAR, FAR}, '{0, 1}, seen, beat_count);
+    seen_case("far on port 3, near on port 2 a cycle later", '{3, 2}, '{FAR, NEAR}, '{0, 1}, seen, beat_count);
+
+    // bring SEEN_SEQ to the top of the window and complete it
+    move_seen(seq_add(first, WINDOW - 1), seen);
+    scoreboard.far_raises = 1'b0;
+    generate_sequences(first, WINDOW, group_size, 1'b1);
+    wait_results(seq_add(first, WINDOW), 6000);
+    register_write(REG_TIMEOUT, timeout);
+    register_write(REG_CONTROL, 32'h3);
+    scoreboard.timeout = timeout;
+    wait_cycles(64);
+  endtask
+
+  task automatic run_seen_order();
+    int unsigned base;
+    base = 32'h0D00_0006;
+    start_engine(4, base, 20);
+    seen_order_phase(4);
+    check_counters();
+    generate_sequences(scoreboard.next_seq, 16, 4, 1'b1);
+    wait_results(seq_add(base, WINDOW + 16), 4000);
+    check_counters();
+  endtask
+
+  // Raise SEEN_SEQ to B + 2^27 + 4 with two single beats, which puts it 2^27 or more past the oldest
+  // sequence of five banks but ahead of most of their rows, and expect every sequence of the window reported
+  // in time, naming every contributor. Contributors ignore the requests.
+  task automatic far_timer_phase(input int group_size, input int timeout);
+    int unsigned          first;
+    int unsigned          seen;
+    int unsigned          sequence_number;
+    int                   timeout_before;
+    int                   ready_before;
+    int                   log_start;
+    int                   late;
+    longint               far_cycle;
+    longint               bound;
+    longint               latest;
+    longint               presented [$];
+    logic [7:0]           everyone;
+    logic [DESC_BITS-1:0] desc;
+    string                missed;
+    wait_quiet(4000);
+    first = scoreboard.next_seq;
+    everyone = 8'((1 << group_size) - 1);
+    bound = longint'(TICK_CYCLES * (timeout + 1) + REPORT_MARGIN);
+    if (seq_distance(scoreboard.seen_max, seq_add(first, 5)) == 0
+        || seq_distance(scoreboard.seen_max, seq_add(first, 5)) >= SEQUENCE_HALF) begin
+      fail($sformatf("SEEN_SEQ %0d is not below %0d, the first beat's sequence", scoreboard.seen_max, seq_add(first, 5)));
+      return;
+    end
+
+    // take the timeout and keep rtx_ready high
+    timeout_before = scoreboard.timeout;
+    ready_before = rtx_ready_mode;
+    rtx_ready_mode = READY_ALWAYS;
+    register_write(REG_TIMEOUT, timeout);
+    register_write(REG_CONTROL, 32'h3);
+    scoreboard.timeout = timeout;
+    wait_cycles(64);
+    for (int q = 0; q < WINDOW; q++) begin
+      for (int c = 0; c < group_size; c++) begin
+        withheld_slot[slot_index(seq_add(first, q), c)] = 1'b1;
+      end
+    end
+    log_start = report_log.size();
+    scoreboard.deadline_checks = 1'b1;
+    scoreboard.far_raises = 1'b1;
+    seen = scoreboard.seen_max;
+
+    // raise SEEN_SEQ to B + 5, then by 2^27 - 1
+    desc = make_desc(seq_add(first, 5), 0, 3);
+    present_beats('{0}, '{desc}, '{0}, presented);
+    check_seen("one beat for B + 5", seq_add(first, 5), seen);
+    desc = make_desc(seq_add(first, SEQUENCE_HALF + 4), 0, 0);
+    present_beats('{1}, '{desc}, '{0}, presented);
+    far_cycle = presented[0];
+    check_seen("one beat for B + 2^27 + 4", seq_add(first, SEQUENCE_HALF + 4), seen);
+    $display("[%s] cycle %0d: SEEN_SEQ %0d from a beat at cycle %0d, window at %0d, TIMEOUT %0d", test_name,
+             scoreboard.cycle, seen, far_cycle, first, timeout);
+
+    // expect a first report of every sequence of the window within the bound
+    while (scoreboard.cycle <= far_cycle + bound) begin
+      @(posedge clk_core);
+    end
+    missed = "";
+    late = 0;
+    latest = 0;
+    for (int q = 0; q < WINDOW; q++) begin
+      sequence_number = seq_add(first, q);
+      if (!scoreboard.first_report.exists(int'(sequence_number))) begin
+        missed = {missed, $sformatf(" B+%0d", q)};
+        late++;
+      end else if (scoreboard.first_report[int'(sequence_number)] - far_cycle > latest) begin
+        latest = scoreboard.first_report[int'(sequence_number)] - far_cycle;
+      end
+    end
+    if (late > 0) begin
+      fail($sformatf("%0d of %0d sequences not reported within %0d cycles of the beat for B + 2^27 + 4:%s", late,
+                     WINDOW, bound, missed));
+    end
+
+    // expect every report to name a sequence of the window, its bank and every contributor
+    for (int i = log_start; i < report_log.size(); i++) begin
+      sequence_number = 32'(report_log[i][35:8]);
+      if (seq_distance(first, sequence_number) >= WINDOW || report_log[i][7:0] != everyone) begin
+        fail($sformatf("report of sequence %0d names %b, expected a sequence from %0d to %0d naming %b",
+                       sequence_number, report_log[i][7:0], first, seq_add(first, WINDOW - 1), everyone));
+      end
+    end
+    $display("FIGURE far_seen_first_report_cycles %0d", latest);
+    $display("[%s] cycle %0d: %0d of %0d sequences reported, the last first report %0d cycles after the beat, %0d allowed",
+             test_name, scoreboard.cycle, WINDOW - late, WINDOW, latest, bound);
+
+    // bring SEEN_SEQ to the top of the window, then complete it
+    scoreboard.deadline_checks = 1'b0;
+    register_write(REG_TIMEOUT, timeout_before);
+    register_write(REG_CONTROL, 32'h3);
+    scoreboard.timeout = timeout_before;
+    move_seen(seq_add(first, WINDOW - 1), seen);
+    scoreboard.far_raises = 1'b0;
+    generate_sequences(first, WINDOW, group_size, 1'b1);
+    wait_results(seq_add(first, WINDOW), 6000);
+    withheld_slot.delete();
+    rtx_ready_mode = ready_before;
+  endtask
+
+  task automatic run_far_timers();
+    int unsigned base;
+    base = 32'h0ABC_DE13;
+    start_engine(5, base, 1024);
+    far_timer_phase(5, FAR_SEEN_TIMEOUT);
+    check_counters();
+    generate_sequences(scoreboard.next_seq, 16, 5, 1'b1);
+    wait_results(seq_add(base, WINDOW + 16), 4000);
+    check_counters();
+  endtask
+
   // Select and run one test
 
   initial begin
@@ -2254,6 +2616,7 @@ module rob_engine_tb;
     shuffle_percent = 25;
     generator_stop = 1'b0;
     generators_running = 0;
+    seen_diverged = 1'b0;
     rtx_ready_mode = READY_ALWAYS;
     agent_delay = 16;
     test_name = "workload";
@@ -2322,12 +2685,22 @@ module rob_engine_tb;
       "credit_wait":      run_credit_wait();
       "egress_pause":     run_egress_pause();
       "counter_wrap":     run_counter_wrap();
+      "seen_order":       run_seen_order();
+      "far_timers":       run_far_timers();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 
-    // Sign-off takes twelve runs at most, so there +with_egress_pause adds the egress pauses to another run.
+    // Sign-off takes twelve runs at most, so there plusargs add the steps of other tests to a run.
     if ($test$plusargs("with_egress_pause") && test_name != "egress_pause") begin
       egress_pause_phase(scoreboard.next_seq, scoreboard.group_size);
+      check_counters();
+    end
+    if ($test$plusargs("with_far_timers") && test_name != "far_timers") begin
+      far_timer_phase(scoreboard.group_size, FAR_SEEN_TIMEOUT);
+      check_counters();
+    end
+    if ($test$plusargs("with_seen_order") && test_name != "seen_order") begin
+      seen_order_phase(scoreboard.group_size);
       check_counters();
     end
 

@@ -58,6 +58,7 @@ module rob_tb_scoreboard
   int          timeout;
   bit          timing_checks;
   bit          deadline_checks;
+  bit          far_raises;
   longint      enable_cycle;
 
   // reset synchronizer models, one stage per edge counted from the pin
@@ -114,6 +115,7 @@ module rob_tb_scoreboard
   // retransmit model
   longint      reports;
   int          report_count [int];
+  longint      first_report [int];
   longint      last_report [int];
   logic [7:0]  last_missing [int];
   longint      deadline_base [int];
@@ -130,6 +132,7 @@ module rob_tb_scoreboard
     timeout = 1024;
     timing_checks = 1'b1;
     deadline_checks = 1'b0;
+    far_raises = 1'b0;
     enable_cycle = 0;
     for (int i = 0; i < CORE_RESET_EDGES; i++) begin
       core_sync[i] = 1'b1;
@@ -222,6 +225,7 @@ module rob_tb_scoreboard
     egress_start.delete();
     reports = 0;
     report_count.delete();
+    first_report.delete();
     last_report.delete();
     last_missing.delete();
     deadline_base.delete();
@@ -314,20 +318,35 @@ module rob_tb_scoreboard
     end
   endfunction
 
-  function automatic void note_seen(input int unsigned sequence_number);
+  // Raise SEEN_SEQ by the beats of one cycle, each compared with its value before the cycle
+  // A sequence gets its time of first sight here if the window has reached it, else when it enters.
+  function automatic void note_seen(input int unsigned sequences [$]);
     int unsigned distance;
-    distance = seq_distance(seen_max, sequence_number);
-    if (distance == 0 || distance >= HALF_RANGE) begin
+    int unsigned farthest;
+    int unsigned raised;
+    int unsigned sequence_number;
+    farthest = 0;
+    foreach (sequences[i]) begin
+      distance = seq_distance(seen_max, sequences[i]);
+      if (distance < HALF_RANGE && distance > farthest) begin
+        farthest = distance;
+      end
+    end
+    if (farthest == 0) begin
       return;
     end
-    if (distance > 4096) begin
-      fail($sformatf("beat for sequence %0d far ahead of every other", sequence_number));
-      distance = 4096;
+    if (farthest > 4096 && !far_raises) begin
+      fail($sformatf("beat for sequence %0d far ahead of every other", seq_add(seen_max, farthest)));
     end
-    for (int i = 1; i <= distance; i++) begin
-      first_seen[int'(seq_add(seen_max, i))] = cycle;
+    raised = seen_max;
+    seen_max = seq_add(seen_max, farthest);
+    for (int i = 0; i <= int'(seq_distance(next_seq, lower_cover)); i++) begin
+      sequence_number = seq_add(next_seq, i);
+      distance = seq_distance(raised, sequence_number);
+      if (distance != 0 && distance <= farthest) begin
+        first_seen[int'(sequence_number)] = cycle;
+      end
     end
-    seen_max = seq_add(seen_max, distance);
   endfunction
 
   // Apply the window rules to one beat presented with its credit
@@ -344,7 +363,6 @@ module rob_tb_scoreboard
     contributor = desc_contributor(desc);
     beat = desc_beat(desc);
     transfers++;
-    note_seen(sequence_number);
 
     // drop other contributors, old sequences, complete sequences and copies
     if (contributor >= group_size) begin
@@ -480,6 +498,7 @@ module rob_tb_scoreboard
     earliest = earliest_report(sequence_number);
     if (!report_count.exists(key)) begin
       report_count[key] = 0;
+      first_report[key] = cycle;
       if (timing_checks && timeout > 0 && cycle < earliest) begin
         fail($sformatf("first report of sequence %0d %0d cycles early", sequence_number, earliest - cycle));
       end
@@ -548,6 +567,11 @@ module rob_tb_scoreboard
     while (seq_distance(lower_cover, target) != 0 && seq_distance(lower_cover, target) < HALF_RANGE) begin
       lower_cover = seq_add(lower_cover, 1);
       entry_lower[int'(lower_cover)] = cycle;
+      if (seq_at_or_below(lower_cover, seen_max)) begin
+        first_seen[int'(lower_cover)] = cycle;
+      end else begin
+        first_seen.delete(int'(lower_cover));
+      end
     end
     target = seq_add(next_seq, WINDOW - 1);
     while (seq_distance(upper_cover, target) != 0 && seq_distance(upper_cover, target) < HALF_RANGE) begin
@@ -612,6 +636,7 @@ module rob_tb_scoreboard
   endfunction
 
   always @(posedge clk_core) begin
+    int unsigned presented [$];
     cycle++;
 
     // judge the cycle that just ended
@@ -622,6 +647,7 @@ module rob_tb_scoreboard
       check_credits();
 
       // match ingress beats to the credits of two cycles before
+      presented.delete();
       for (int p = 0; p < PORTS; p++) begin
         if (ing_valid[p] === 1'b1) begin
           logic [DESC_BITS-1:0] desc;
@@ -640,12 +666,15 @@ module rob_tb_scoreboard
               end
               watch_last[desc] = cycle;
             end
+            presented.push_back(desc_sequence(desc));
             take_beat(desc);
           end else if (window_open && ing_link_up === 1'b1) begin
             drop_ingress_expected++;
           end
         end
       end
+
+      note_seen(presented);
 
       // check egress beats and count their credits
       if (egr_link_up !== 1'b1) begin
