@@ -172,8 +172,8 @@ The last column names the testbench run or layout run that covers the case. Its 
    * - 32
      - The retransmit request register takes ``rtx_ready`` through an input budget of 350 ps and a fanout of 40 registers. With 5% derates on about 450 ps of clock latency, its paths must take between about 120 and 185 ps at SS and no less than the hold requirement at FF. Setup repair and hold repair each stopped at the other's margin, leaving +1.8 ps of setup and +0.8 ps of hold in the engine, and flat timing, whose port budgets count from the mean over both levels' registers, missed by 0.2 ps and 0.9 ps.
      - medium
-     - The request register loads from the queue head only while ``rtx_valid`` is low, and ``rtx_ready`` only clears ``rtx_valid``, so the pin meets one register instead of 46 in the synthesized netlist. Every request is followed by one cycle with ``rtx_valid`` low, which halves the port's peak rate, and the interface's bound on the first report, derived term by term from the RTL, grows from 64 to 145 cycles past the timeout and needs ``TIMEOUT`` of at least 8. A full-rate output stage would have to reload its data registers at the edge of each transfer, so ``rtx_ready`` would again steer all of them. The ECO's end balancing (``flow/balance.tcl``) stays for the other narrow ends. The RTL changed after the freeze for this item.
-     - ``rtx_backpressure`` (64 sequences expiring at one tick, started at each of the 16 phases of the tick, longest wait for a first report 288 cycles against 289 with ``TIMEOUT`` 8) and every testbench run, whose scoreboard fails a request presented in the cycle after a transfer and checks each first report against the bound, and run 7
+     - The request register loads from the queue head only while ``rtx_valid`` is low, and ``rtx_ready`` only clears ``rtx_valid``, so the pin meets one register instead of 46 in the synthesized netlist. Every request is followed by one cycle with ``rtx_valid`` low, which halves the port's peak rate. The interface bounds the first report at 176 cycles past the timeout for ``TIMEOUT`` of 18 or more, whatever ``rtx_ready`` did before, and the design plan derives the bound term by term from the RTL. A full-rate output stage would have to reload its data registers at the edge of each transfer, so ``rtx_ready`` would again steer all of them. The ECO's end balancing (``flow/balance.tcl``) stays for the other narrow ends. The RTL changed after the freeze for this item.
+     - ``rtx_backpressure`` (64 sequences expiring at one tick with ``rtx_ready`` high, started at each of the 16 phases of the tick, longest wait for a first report 288 cycles with ``TIMEOUT`` 8, checked against 16 x 9 + 145) and every testbench run, whose scoreboard fails a request presented in the cycle after a transfer and, while ``rtx_ready`` stays high, checks each first report against ``16 * (TIMEOUT + 1) + 145`` cycles, and run 7. No run checks the bound after a time with ``rtx_ready`` low.
    * - 33
      - The allocator of item 23, read against the specification by a reviewer who had no part in it. With every count at 7, port 0 asking for banks 0, 2, 6 and 7, port 1 for 0 and 4, port 2 for 2 and 5 and port 3 for 3 and 5, all four ports could take a credit in every cycle. Port 3's own priority takes bank 5 in slot 0, port 0 takes bank 2 in slot 1, and port 2 finds both of its banks taken in slot 3 once in every 8 cycles, so the ports reach 96.7% where the previous allocator reached 99.8%. Over 300 random fixed request sets the mean rate is unchanged (98.05% against 98.04%), but 80 sets fall below 99% against 61.
      - low

@@ -144,7 +144,7 @@ Retransmit injector
 
 ``rtx_valid``, ``rtx_data`` and ``rtx_ready`` follow the valid and ready rule of AXI. A request is transferred at a rising edge where both are high. After every transfer ``rtx_valid`` stays low for at least one cycle, so the port carries at most one request every two cycles. ``rtx_ready`` reaches no register but that of ``rtx_valid``.
 
-While ``rtx_ready`` is high and ``TIMEOUT`` is at least 8, the first report of a sequence comes at most ``16 * (TIMEOUT + 1) + 145`` cycles after the later of two events, the sequence entering the window and the first beat at or beyond it being presented with a credit. Below 8 no bound is given. The injector must accept that a core reset withdraws a request that was presented and not yet transferred.
+While ``rtx_ready`` is high and ``TIMEOUT`` keeps one value of 18 or more, from the event until the report, the first report of a sequence comes at most ``16 * (TIMEOUT + 1) + 176`` cycles after the later of two events, the sequence entering the window and the first beat at or beyond it being presented with a credit. This holds whatever ``rtx_ready`` did before the event. Below 18 no bound is given. The injector must accept that a core reset withdraws a request that was presented and not yet transferred.
 
 Floorplan and pins
 ------------------

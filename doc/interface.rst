@@ -174,14 +174,7 @@ Note these consequences for the contributors and the injector:
 - A request may name a sequence that egress has already sent. Beats sent again in reply are dropped by the window.
 - Only sequences at or below ``SEEN_SEQ`` are reported. If every beat at and beyond a sequence is lost, as at the end of a stream, no request comes, and the contributors must recover by their own timeout.
 
-The first report of a sequence comes between ``16 * TIMEOUT`` and ``16 * (TIMEOUT + 1) + 145`` cycles after the later of two events: the sequence entering the window, and the first beat at or beyond it being presented with a credit. The upper bound holds while ``rtx_ready`` is high and ``TIMEOUT`` is at least 8. It is reached when all 64 sequences of the window start their timers in one cycle just after a tick and expire together, and is made up of these terms:
-
-- 11 cycles from the ingress pins to the start of the timers, through the port register, the credit check, the ``SEEN_SEQ`` stages, the spine and the bank's window registers
-- ``16 * (TIMEOUT + 1) - 1`` cycles to the tick at which the timers expire
-- 9 cycles from that tick to the first transfer: 2 until the bank offers the report, at most 1 more until a poll reaches it, 4 from the poll's arrival in the bank to the final hole register, and 1 each in the report queue and the request register
-- 126 cycles for the 63 reports that can go ahead of the last one, at one transfer every two cycles
-
-The report queue keeps the port busy for the whole burst. With ``TIMEOUT`` below 8, a sequence whose report was taken early expires again before the burst has drained, and its repeated report can go ahead of first reports, so no bound is given. While ``rtx_ready`` is low, reports wait as described above.
+The first report of a sequence comes between ``16 * TIMEOUT`` and ``16 * (TIMEOUT + 1) + 176`` cycles after the later of two events: the sequence entering the window, and the first beat at or beyond it being presented with a credit. The upper bound holds while ``rtx_ready`` is high and ``TIMEOUT`` keeps one value of 18 or more, from the event until the report, whatever happened before. With a smaller ``TIMEOUT``, the older sequences of a bank can report again ahead of a first report for several timeouts after a time with ``rtx_ready`` low, so no bound is given. While ``rtx_ready`` is low, reports wait as described above. The bound is derived in Bangweulu-ROB design plan, section Egress, timeouts and retransmit.
 
 Registers
 ---------

@@ -193,6 +193,20 @@ Egress credits come from the replication stage, one per beat. A credit is held f
 
 The engine keeps ``SEEN_SEQ``, the highest sequence presented with a credit on any port, and sends it to every bank. The timer of a sequence runs only while the sequence is in the window and at or below ``SEEN_SEQ``, so an idle engine never asks for packets that no contributor has sent. When a running timer has counted ``TIMEOUT`` whole ticks and the sequence is still incomplete, the bank queues a hole report (sequence and missing-contributor bitmap) and restarts the timer. A sequence dropped whole beyond the window during a loss starts its timer as soon as it enters the window, because the contributors have already passed it. It is therefore reported one timeout after it enters, not when it becomes ``B``. When the report queue is full, an expired sequence waits for room. ``rob_rtx`` sends each report as one 64-bit request on the valid and ready port. Its request register loads from the queue head only while ``rtx_valid`` is low, so ``rtx_ready`` clears ``rtx_valid`` and meets no other register, and a request can follow a transfer only after one cycle with ``rtx_valid`` low.
 
+``rob_rtx`` polls the banks in turn, one poll a cycle while one of its 8 queue entries is free, and each poll reserves an entry for its answer until the request register takes it or the answer comes back empty. A polled bank hands over its oldest waiting report. While ``rtx_ready`` is high the request register takes a report every two cycles, so an entry is free again at most 18 cycles after its poll. From any cycle after which ``rtx_ready`` stays high, each bank is therefore polled within 21 cycles and then at least every 18 cycles.
+
+Each row of a bank holds at most one waiting report, and its timer expires at least ``TIMEOUT`` ticks after its previous expiry. While the row's report waits, the timer counts on to ``TIMEOUT`` and stops there, so a row whose report waited that long expires again at the first tick after the report is taken. A time with ``rtx_ready`` low can therefore leave a waiting report in every row, and the row of a sequence that has just entered the window may still hold the report of the sequence before it, which holds the new timer until that report is taken. With ``TIMEOUT`` of at least 18, the first 15 polls of the bank after the event take at most 21 + 14 x 18 = 273 cycles, less than one timeout, so each of the 7 older rows reports at most twice in them. At least one of these polls finds no report of an older row waiting and takes the row's earlier report if it is still there, before the new timer can expire.
+
+The interface bounds the first report of a sequence at ``16 * (TIMEOUT + 1) + 176`` cycles after the later of its entry into the window and the first beat at or beyond it, for ``TIMEOUT`` of 18 or more. The terms are these:
+
+- 11 cycles from the ingress pins to the start of the timer, through the port register, the credit check, the ``SEEN_SEQ`` stages, the spine and the bank's window registers
+- ``16 * (TIMEOUT + 1) - 1`` cycles to the tick at which the timer expires
+- 2 cycles until the bank offers the report
+- 143 cycles until a poll takes it. Counted from the last poll before the offer that found no report of an older row waiting, each of the 7 older rows reports at most once in the next 8 polls, which take less than one timeout, so the eighth poll takes this report at the latest, 8 x 18 - 1 cycles after the offer.
+- 21 cycles from the poll's arrival in the bank to the transfer: 4 to the final hole register, 1 into the queue, 14 for at most 7 reports ahead of it, 1 to load the request register and 1 for the transfer
+
+With a smaller ``TIMEOUT``, the older rows can report again ahead of a first report for several timeouts after a time with ``rtx_ready`` low, so no bound is given.
+
 Bank partition ports
 --------------------
 
