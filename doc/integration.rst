@@ -42,9 +42,11 @@ You can reset either domain alone.
    * - ``rst_axil_n`` alone
      - The AXI4-Lite port returns to idle, and a transaction in progress is lost. A register write that was not applied is lost too, because the registers load back from the core copy at the end of the reset. Traffic continues with the configuration in use.
    * - ``rst_core_n`` alone
-     - The engine empties. Held beats, results, queued hole reports, egress credits, ``SEEN_SEQ`` and the counters are lost, both link-up outputs fall, and a retransmit request that was presented and not yet transferred is withdrawn. The registers keep their values, and an enabled engine starts again at ``BASE_SEQ`` without any register access.
+     - The engine empties. Held beats, results, queued hole reports, egress credits, ``SEEN_SEQ`` and the counters are lost, both link-up outputs fall, and a retransmit request that was presented and not yet transferred is withdrawn. The registers keep their values, and an enabled engine starts again at ``BASE_SEQ`` without any register access and raises ``ing_link_up`` at most 64 cycles after the core domain leaves reset.
+   * - one domain still in reset when the other's reset ends
+     - The registers and the core copy take their reset values, and software configures the engine again.
 
-While ``test_mode`` is high, a reset pin asserts its reset at once, ahead of the synchronizer, and the release still passes both stages.
+While ``test_mode`` is high, a falling reset pin clears the AXI4-Lite ready and valid outputs at once and the core domain's ready, valid, credit and link-up outputs at the second edge of ``clk_core``. The release still passes both stages of the synchronizer.
 
 Port budgets
 ------------
@@ -136,7 +138,7 @@ Replication stage
 ~~~~~~~~~~~~~~~~~
 
 - Grant at least 16 egress credits, one per beat, and return each credit at most 4 cycles after its beat. The engine's share of the credit loop, from an ``egr_credit`` pulse at its pins to ``egr_valid`` of the beat that the credit allows, is at most 12 cycles, so 16 credits then sustain one beat per cycle. Fewer credits, or a slower return, hold egress below one beat per cycle.
-- When ``egr_link_up`` rises, grant one credit for each free entry of the buffer. An entry that still holds a beat from before a core reset gives its credit when that beat leaves. Never hold more credits out than there are free entries.
+- When ``egr_link_up`` rises, grant one credit for each free entry of the buffer. An entry that still holds a beat from before a core reset gives its credit when that beat leaves. Never hold more credits out than there are free entries, nor more than 255, which is as many as the engine counts.
 - Expect no beat while ``egr_link_up`` is low. The engine ignores ``egr_credit`` then.
 
 Retransmit injector

@@ -70,7 +70,7 @@ Bank ``b`` of a beat is ``sequence mod 8``. A credit on ``ing_credit[8p+b]`` in 
 
 A port updates its request count at the same edge at which it captures a credit, so ``ing_req`` in cycle ``t+1`` and later no longer counts a beat whose credit was at the pins in cycle ``t``. The engine's allocator relies on this cycle. A port reports a new beat for bank ``b`` by raising its count in any cycle.
 
-A count above zero is therefore owed a credit, since a count in cycle ``t`` already excludes every credit issued before ``t``. While ``ing_link_up`` is 1, the engine bounds the wait of every pair. When the count of port ``p`` for bank ``b`` is above zero in cycle ``t``, the engine issues a credit on ``ing_credit[8p+b]`` in one of the cycles ``t`` to ``t+37``, unless the count falls to zero or ``ing_link_up`` falls first. The bound holds whatever the other pairs request. It comes from the allocator, which gives each port the first choice of banks in every fourth cycle and, in those turns, moves that port's bank priority one bank past the bank it takes. A requesting bank is therefore reached within eight turns (28 cycles after the first). The count takes 3 cycles from the pins to the first choice, the first turn can be 3 cycles later, and the credit reaches the pins 3 cycles after the choice, which gives 3 + 3 + 28 + 3 = 37 cycles.
+A count above zero is therefore owed a credit, since a count in cycle ``t`` already excludes every credit issued before ``t``. The engine issues no credit that the count does not owe. While ``ing_link_up`` is 1, the engine bounds the wait of every pair. When the count of port ``p`` for bank ``b`` is above zero in cycle ``t``, the engine issues a credit on ``ing_credit[8p+b]`` in one of the cycles ``t`` to ``t+37``, unless the count falls to zero or ``ing_link_up`` falls first. The bound holds whatever the other pairs request. It comes from the allocator, which gives each port the first choice of banks in every fourth cycle and, in those turns, moves that port's bank priority one bank past the bank it takes. A requesting bank is therefore reached within eight turns (28 cycles after the first). The count takes 3 cycles from the pins to the first choice, the first turn can be 3 cycles later, and the credit reaches the pins 3 cycles after the choice, which gives 3 + 3 + 28 + 3 = 37 cycles.
 
 The engine drops a beat, and counts it in ``DROP_INGRESS``, when ``ing_valid[p]`` is high in a cycle for which port ``p`` holds no credit, or when the beat's bank differs from the bank that the credit names. Beats presented while ``ing_link_up`` is 0 are dropped without being counted. A credit that is not used is lost without effect.
 
@@ -88,7 +88,7 @@ Window and slots
 
 A slot is complete when all 16 beats of its packet have been accepted. A sequence is complete when the slots of contributors 0 to ``N-1`` are complete. Beats of one packet may arrive in any order, interleaved with other packets and on any port. The first copy of a beat is kept and later copies are dropped, so a duplicate before, during or after the reduction of its sequence changes no result.
 
-When ``B`` advances, sequence ``B+64`` enters the window with an empty slot set. A beat for that sequence that arrives in the cycles around the advance is either dropped or accepted, and the order is free. In either case its slot is complete only once all 16 beats have been accepted after the sequence entered the window, so a packet that was cut at the window edge stays incomplete until it is sent again.
+When ``B`` advances, sequence ``B+64`` enters the window with an empty slot set. A beat for that sequence presented 8 or more cycles before ``egr_valid`` of beat 15 of ``B`` is dropped, and one presented later is judged by the window rules. Its slot is complete only once all 16 beats have been accepted after the sequence entered the window, so a packet that was cut at the window edge stays incomplete until it is sent again.
 
 Reduction
 ---------
@@ -134,7 +134,7 @@ Egress
 
 The engine sends results in strict sequence order, starting at ``BASE_SEQ`` and advancing by one modulo 2^28, with the beats of each sequence in order 0 to 15. A beat is valid for one cycle. Each beat takes one credit, and the engine sends no beat without one. After a reset of the core domain the engine holds no credits.
 
-``egr_link_up`` rises at most 8 cycles after the core domain leaves reset and falls when the core reset takes effect. While it is 0, ``egr_valid`` is 0 and ``egr_credit`` is ignored. When ``egr_link_up`` rises, the replication stage grants one credit for each free entry of its buffer. An entry that still holds a beat from before the reset gives its credit when that beat leaves. The replication stage never holds more credits out than it has free entries. A credit is held from the engine's pull until it returns. The engine's share of that loop, from an ``egr_credit`` pulse at its pins to ``egr_valid`` of the beat that the credit allows, is at most 12 cycles. With 16 credits the engine sends one beat per cycle when the replication stage returns each credit at most 4 cycles after the beat, so it must grant at least 16 credits and meet that return time.
+``egr_link_up`` rises at most 8 cycles after the core domain leaves reset and falls when the core reset takes effect. While it is 0, ``egr_valid`` is 0 and ``egr_credit`` is ignored. When ``egr_link_up`` rises, the replication stage grants one credit for each free entry of its buffer. An entry that still holds a beat from before the reset gives its credit when that beat leaves. The replication stage never holds more credits out than it has free entries. The engine counts at most 255 credits, so never hold more than 255 credits out. A credit is held from the engine's pull until it returns. The engine's share of that loop, from an ``egr_credit`` pulse at its pins to ``egr_valid`` of the beat that the credit allows, is at most 12 cycles. With 16 credits the engine sends one beat per cycle when the replication stage returns each credit at most 4 cycles after the beat, so it must grant at least 16 credits and meet that return time.
 
 Timeouts and retransmit requests
 --------------------------------
@@ -163,9 +163,9 @@ Timeouts and retransmit requests
 
 After every transfer ``rtx_valid`` is low for at least one cycle, so the port carries at most one request every two cycles. The engine loads its request register only while ``rtx_valid`` is low, and ``rtx_ready`` reaches no register but ``rtx_valid``. Requests are rare, one per expired sequence, and the 8-entry report queue behind the port absorbs a burst.
 
-The engine records ``SEEN_SEQ``, the highest sequence of any beat presented with a matching credit on any port, whether or not the window accepts it. Only a sequence ``q`` that lies ahead of ``SEEN_SEQ`` by less than 2^27 raises it. When the engine is enabled, ``SEEN_SEQ`` starts at ``BASE_SEQ - 1``.
+The engine records ``SEEN_SEQ``, the highest sequence of any beat presented with a matching credit on any port, whether or not the window accepts it. Only a sequence ``q`` that lies ahead of ``SEEN_SEQ`` by less than 2^27 raises it. Beats of one cycle are each compared with ``SEEN_SEQ`` as it stood before that cycle, and the one farthest ahead that raises it is taken. When the engine is enabled, ``SEEN_SEQ`` starts at ``BASE_SEQ - 1``.
 
-Each sequence in the window has a timer. The timer starts when the sequence is in the window and is at or below ``SEEN_SEQ``, so a sequence that no contributor has reached is never reported. It counts ticks of 16 cycles. When it reaches ``TIMEOUT`` ticks while the sequence is incomplete, the engine queues a hole report and restarts the timer. ``TIMEOUT`` of 0 stops all reports. A report names the sequence, its bank, and in ``missing`` bit ``c`` set for each contributor ``c`` below ``N`` whose slot is incomplete. When the report queue is full, an expired sequence waits and is reported as soon as there is room. The order of reports from different banks is free. A report is a snapshot taken when the timer expires, so a sequence that completes, or is sent, while its report waits is still reported with the contributors that were missing at expiry.
+Each sequence in the window has a timer. The timer starts when the sequence is in the window and is at or below ``SEEN_SEQ``, so a sequence that no contributor has reached is never reported. A started timer runs until its row is freed. It counts ticks of 16 cycles. When it reaches ``TIMEOUT`` ticks while the sequence is incomplete, the engine queues a hole report and restarts the timer. ``TIMEOUT`` of 0 stops further expiries, and reports of earlier expiries are still sent. An ``APPLY`` keeps every timer's count, and the timers hold their counts while ``TIMEOUT`` is 0. A report names the sequence, its bank, and in ``missing`` bit ``c`` set for each contributor ``c`` below ``N`` whose slot is incomplete. When the report queue is full, an expired sequence waits and is reported as soon as there is room. The order of reports from different banks is free. A report is a snapshot taken when the timer expires, so a sequence that completes, or is sent, while its report waits is still reported with the contributors that were missing at expiry.
 
 Note these consequences for the contributors and the injector:
 
@@ -179,7 +179,7 @@ The first report of a sequence comes between ``16 * TIMEOUT`` and ``16 * (TIMEOU
 Registers
 ---------
 
-The AXI4-Lite port is a slave with 12-bit byte addresses and 32-bit data, timed to ``clk_axil``. ``s_axil_awprot`` and ``s_axil_arprot`` are ignored. Byte strobes are honoured. The engine accepts one write and one read at a time, and each can be accepted in the same cycle. Writes and reads to an address outside the table get the response SLVERR (``2'b10``), and reads return 0 there. All others get OKAY. Writes to read-only registers are ignored.
+The AXI4-Lite port is a slave with 12-bit byte addresses and 32-bit data, timed to ``clk_axil``. Address bits 1:0 are ignored, so a byte address selects the register that holds it. ``s_axil_awprot`` and ``s_axil_arprot`` are ignored. Byte strobes are honoured. The engine accepts one write and one read at a time, and each can be accepted in the same cycle. Writes and reads to an address outside the table get the response SLVERR (``2'b10``), and reads return 0 there. All others get OKAY. Writes to read-only registers are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +203,7 @@ The AXI4-Lite port is a slave with 12-bit byte addresses and 32-bit data, timed 
      - ``GROUP_SIZE``
      - RW
      - 4
-     - Bits 3:0 ``N``, contributors per sequence. A write of a value outside 4 to 8 is ignored.
+     - Bits 3:0 ``N``, contributors per sequence. A write whose bits 3:0 lie outside 4 to 8 is ignored. Bits 31:4 are ignored.
    * - ``0x00C``
      - ``BASE_SEQ``
      - RW
@@ -250,7 +250,7 @@ The AXI4-Lite port is a slave with 12-bit byte addresses and 32-bit data, timed 
      - 0
      - Sequences sent on egress
 
-The counters are 32 bits wide, wrap, and are cleared by a core reset. ``NEXT_SEQ``, ``SEEN_SEQ`` and the counters read 0 while the engine is not enabled after a core reset.
+The counters are 32 bits wide, wrap, and are cleared by a core reset. ``NEXT_SEQ``, ``SEEN_SEQ`` and the counters read 0 while the engine is not enabled after a core reset. ``STATUS``, ``NEXT_SEQ``, ``SEEN_SEQ`` and the counters show the engine's state of at most 24 cycles before the read address is accepted, and ``NEXT_SEQ`` can advance up to 24 cycles before beat 15 of ``B`` leaves on egress.
 
 Configuration and enable
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,14 +259,16 @@ The registers live in the AXI domain. The core works from its own copy, which is
 
 To start the engine, write ``GROUP_SIZE``, ``BASE_SEQ`` and ``TIMEOUT``, then write ``CONTROL`` with ``ENABLE`` and ``APPLY`` set (``0x3``). ``ing_link_up`` rises once the configuration has reached every bank, at most 64 cycles after the write response. Clearing ``ENABLE`` later has no effect until the next core reset.
 
-When a write and a read of the same register are accepted in the same cycle, the read returns the value from before the write.
+When a write and a read of the same register are accepted in the same cycle, the read returns the value from before the write. A read whose address is accepted after both halves of a write returns the written value.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
 
-A reset of the core domain alone empties the engine. Held beats, results, queued hole reports, egress credits, ``SEEN_SEQ`` and the counters are lost, and both link-up outputs fall. The registers keep their values. At the end of the reset the core copy is loaded from the registers, so an engine that was enabled starts again at ``BASE_SEQ`` without any register access. A retransmit request that was presented and not yet transferred is withdrawn.
+A reset of the core domain alone empties the engine. Held beats, results, queued hole reports, egress credits, ``SEEN_SEQ`` and the counters are lost, and both link-up outputs fall. The registers keep their values. At the end of the reset the core copy is loaded from the registers, so an engine that was enabled starts again at ``BASE_SEQ`` without any register access, and it raises ``ing_link_up`` at most 64 cycles after the core domain leaves reset. A retransmit request that was presented and not yet transferred is withdrawn.
 
 A reset of the AXI domain alone returns the AXI port to idle. A transaction in progress is lost, as the master is reset with it, and so is a register write that was not applied, because the registers reload from the core copy. At the end of the reset the registers load back from the core copy, so software reads the configuration in use, and traffic continues unchanged.
+
+If one domain is still in reset when the other's reset ends, the registers and the core copy take the reset values of the table, and software configures the engine again.
 
 An access that starts in the first cycle after a reset pin rises is accepted once the domain's logic runs again, at the edge given above or later.
 
@@ -287,7 +289,7 @@ Test
    * - ``test_mode``
      - 1
      - in
-     - Lets each reset pin assert its reset at once, ahead of the synchronizer
+     - While high, a falling reset pin clears the AXI4-Lite ready and valid outputs at once and the core domain's ready, valid, credit and link-up outputs at the second edge of ``clk_core``. The release still passes the synchronizer.
    * - ``scan_in``
      - 40
      - in
@@ -314,7 +316,7 @@ Where requests meet
    * - Copy of a beat during or after reduction
      - Dropped and counted. The result is unchanged.
    * - Beat for ``B+64`` while ``B`` is being sent
-     - Dropped or accepted, order free. The slot completes only with all 16 beats accepted after entry.
+     - Dropped if presented 8 or more cycles before ``egr_valid`` of beat 15 of ``B``, otherwise judged by the window rules. The slot completes only with all 16 beats accepted after entry.
    * - Credit issued and core reset taking effect before the beat arrives
      - The beat is dropped.
    * - Write and read of one register in one cycle

@@ -195,13 +195,13 @@ The models needed these rules, which the interface specification and the design 
 
 - A request names every contributor below ``N`` whose slot is incomplete, including a contributor that has not yet sent any beat of that sequence, because ``SEEN_SEQ`` is shared by all contributors. A contributor ignores a request for a packet that it has not sent yet.
 - Only a sequence at or below ``SEEN_SEQ`` is reported. When every beat at and beyond a sequence is lost, as at the end of a stream, the engine sends no request, and the contributors must recover by their own timeout.
-- A sequence that becomes complete before its report leaves the bank is not reported, and ``missing`` is never 0. A report that has left the bank is sent even if its sequence completes later.
+- A report is a snapshot taken when the timer of an incomplete sequence expires, so ``missing`` is never 0. The report is sent even if its sequence completes or leaves on egress before the report leaves the bank.
 - ``missing`` is taken from the beat masks, which show a beat from its SRAM write, five cycles after the ingress port register. A request can therefore name a contributor whose last beat was presented just before the report was taken.
 - A request can name a sequence that egress has already sent, when its report was queued before the sequence completed. Any beats sent in reply fall outside the window and are dropped. The message model lets the contributor ignore such a request.
 - The window check treats a beat as a duplicate when the write register holds the same row, contributor and beat, because the mask table is written together with the SRAM.
 - A row is marked complete one edge after its last mask bit is written, and its reduction starts from that mark, so the reduction reads a row only after every write to it.
 - The lanes start a beat group only when the result FIFO has room for that group's results, counting the results still in the lanes and the rounding stage. Nothing stalls inside the adder pipeline.
-- A row's pending report flag is cleared when the row completes and when it frees. A hole pull takes the oldest pending row whose masks are not full.
+- A report keeps its own sequence, so a report that outlives its row's free never names the row's next sequence. A hole pull takes the oldest waiting report.
 - ``result_ready`` is a registered output computed from the registered ``pull``, so it can still be high in the cycle after the first pull of a result and is low from ``t + 2``. The engine ignores it while it pulls a result and may start on the bank's next result in any later cycle. The model passes with no gap between the two.
 - A beat for the sequence 64 above a row that frees in the same cycle is either dropped or accepted. Both outcomes keep every property.
 
@@ -243,5 +243,5 @@ Reference model
 Where the RTL differs from the pipeline model
 ---------------------------------------------
 
-The pipeline model records a beat in the mask table at edge 5 with its SRAM write and compares the input register with the write register to catch a duplicate in the next cycle. The RTL sets the mask bit one edge earlier, at edge 4, and splits the 1,024-bit mask lookup over two cycles, so its duplicate check follows a different path. The model's result FIFO reserves room per beat group, while the RTL reserves an entry per result beat when a beat of the last contributor starts. The model's pending-report flag clears when the row completes, while the RTL keeps a snapshot taken at expiry and sends it. The testbench cases that the model's counterexamples named run on the RTL, so these differences are exercised there and not in the model.
+The pipeline model records a beat in the mask table at edge 5 with its SRAM write and compares the input register with the write register to catch a duplicate in the next cycle. The RTL sets the mask bit one edge earlier, at edge 4, and splits the 1,024-bit mask lookup over two cycles, so its duplicate check follows a different path. The model's result FIFO reserves room per beat group, while the RTL reserves an entry per result beat when a beat of the last contributor starts. The model's pending-report flag clears when the row completes or frees, so a sequence that completes before its report leaves the bank is not reported there, while the RTL keeps a snapshot taken at expiry and sends it. The testbench cases that the model's counterexamples named run on the RTL, so these differences are exercised there and not in the model.
 

@@ -191,7 +191,7 @@ Results go from the rounding stage into the bank's 16-beat result FIFO and never
 
 Egress credits come from the replication stage, one per beat. A credit is held from its pull until the replication stage returns it. The engine's share of that loop, from an ``egr_credit`` pulse at its pins to ``egr_valid`` of the beat that the credit allows, is at most 12 cycles. With 16 credits the engine sends one beat per cycle only when the replication stage returns each credit at most 4 cycles after its beat, so the interface asks for at least 16 credits and that return time. After a core reset the engine holds no credits. When ``egr_link_up`` rises, the replication stage grants one credit for each free entry, and an occupied entry gives its credit when it drains, so credits are never granted twice.
 
-The engine keeps ``SEEN_SEQ``, the highest sequence presented with a credit on any port, and sends it to every bank. The timer of a sequence runs only while the sequence is in the window and at or below ``SEEN_SEQ``, so an idle engine never asks for packets that no contributor has sent. When a running timer has counted ``TIMEOUT`` whole ticks and the sequence is still incomplete, the bank queues a hole report (sequence and missing-contributor bitmap) and restarts the timer. A sequence dropped whole beyond the window during a loss starts its timer as soon as it enters the window, because the contributors have already passed it. It is therefore reported one timeout after it enters, not when it becomes ``B``. When the report queue is full, an expired sequence waits for room. ``rob_rtx`` sends each report as one 64-bit request on the valid and ready port. Its request register loads from the queue head only while ``rtx_valid`` is low, so ``rtx_ready`` clears ``rtx_valid`` and meets no other register, and a request can follow a transfer only after one cycle with ``rtx_valid`` low.
+The engine keeps ``SEEN_SEQ``, the highest sequence presented with a credit on any port, and sends it to every bank. The timer of a sequence starts once the sequence is in the window and at or below ``SEEN_SEQ``, and runs until its row is freed, so an idle engine never asks for packets that no contributor has sent. When a running timer has counted ``TIMEOUT`` whole ticks and the sequence is still incomplete, the bank queues a hole report (sequence and missing-contributor bitmap) and restarts the timer. A sequence dropped whole beyond the window during a loss starts its timer as soon as it enters the window, because the contributors have already passed it. It is therefore reported one timeout after it enters, not when it becomes ``B``. When the report queue is full, an expired sequence waits for room. ``rob_rtx`` sends each report as one 64-bit request on the valid and ready port. Its request register loads from the queue head only while ``rtx_valid`` is low, so ``rtx_ready`` clears ``rtx_valid`` and meets no other register, and a request can follow a transfer only after one cycle with ``rtx_valid`` low.
 
 ``rob_rtx`` polls the banks in turn, one poll a cycle while one of its 8 queue entries is free, and each poll reserves an entry for its answer until the request register takes it or the answer comes back empty. A polled bank hands over its oldest waiting report. While ``rtx_ready`` is high the request register takes a report every two cycles, so an entry is free again at most 18 cycles after its poll. From any cycle after which ``rtx_ready`` stays high, each bank is therefore polled within 21 cycles and then at least every 18 cycles.
 
