@@ -81,7 +81,7 @@ Budgets count from the mean clock arrival at the engine's port registers. The re
      - held constant
      - 10 ps
 
-In shift mode every port but AXI4-Lite has 3,000 ps of the 10 ns period outside the engine on ``clk_core``, and AXI4-Lite the same on ``clk_axil``.
+In shift mode every port but AXI4-Lite has 3,000 ps of the 10 ns period outside the engine on ``clk_core``, and AXI4-Lite the same on ``clk_axil``. This holds for ``scan_en`` too, at the shift edges and at the capture edge: the tester may change it from 0 to 3,000 ps after the clock's mean arrival.
 
 The engine's sign-off in run 12 met setup by +12.2 ps (``rtx_ready``, +18.3 ps in the flow; the ingress ports +23.2 ps) at SS and hold by +9.2 ps (AXI4-Lite input ``s_axil_wdata[23]``, +11.5 ps in the flow) at FF.
 
@@ -116,7 +116,7 @@ The table gives the hand estimates of the design plan at SS. Each side takes hal
      - hold is fixed in the engine
      - none
 
-In shift mode every bank pin has 3,000 ps of the 10 ns period outside the bank, with 25 ps for hold at the register-fed inputs and 0 ps at the scan inputs, which come from the tester through the engine's scan ports in both modes. ``make handoff`` lists these budgets bus by bus in ``rob_bank_budgets.csv`` (see Hand-off views).
+In shift mode every bank pin has 3,000 ps of the 10 ns period outside the bank, with 25 ps for hold at the register-fed inputs and 0 ps at the scan inputs and ``scan_en``, which come from the tester through the engine's scan ports in both modes. ``make handoff`` lists these budgets bus by bus in ``rob_bank_budgets.csv`` (see Hand-off views).
 
 The bank's sign-off in run 12 met setup by +19.6 ps at SS and hold by +10.6 ps at FF. Flat timing across both levels checks the budgets on the built layouts. In run 12 it read +10.6 ps of setup and +30.9 ps of hold at SS, and +134.8 ps of setup and +9.7 ps of hold at FF.
 
@@ -251,7 +251,7 @@ The die's thermal and process monitor goes into a keep-out of 45 x 45 um on the 
 Scan and test mode
 ------------------
 
-Full scan has 40 chains, shifted at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` high. The scan ports stand with the clocks and resets at the centre of the north edge, on M7. In functional use hold ``scan_en`` and ``test_mode`` at 0 and the scan inputs still. The functional constraints take the scan inputs as constant, and the engine's functional timing view has no arcs on them.
+Full scan has 40 chains, shifted at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` high. The scan ports stand with the clocks and resets at the centre of the north edge, on M7. In functional use hold ``scan_en`` and ``test_mode`` at 0 and the scan inputs still. The functional constraints take the scan inputs as constant, and the engine's functional timing view has no arcs on them. The timing views of both levels are written with ``scan_en`` free, so they carry its setup and hold checks for the parent's shift mode.
 
 The flow stitches the chains by location after global placement and keeps the flip-flops of each clock gate together. The chain lengths below are those of the chain reports of runs 7 and 12.
 

@@ -369,7 +369,7 @@ A reset of the AXI domain alone returns the AXI port to idle. At its end the reg
      - 0, 0
    * - ``shift``
      - both at 10 ns
-     - 1, 1
+     - free, 1
 
 Full scan uses ASAP7 scan flip-flops in 40 chains, and no chain crosses a clock domain. The flow swaps every flip-flop for its scan twin after the floorplan and stitches the chains by location after global placement, so each chain follows the placed cells, and keeps the flip-flops of each clock gate together, so a chain seldom hops between gated branches of the tree. The chain lengths below come from the chain reports of run 7. Clock gates (``ICGx1`` behind ``rob_clock_gate``) take ``scan_en`` on their test enable. The interface gives the chain numbering.
 
@@ -389,7 +389,7 @@ Full scan uses ASAP7 scan flip-flops in 40 chains, and no chain crosses a clock 
      - the engine's 136 in ``clk_axil``
      - 136
 
-The scan ports stand with the clocks, resets and ``test_mode`` on the north edge at the centre line, on M7. In functional mode the tester holds them still, so the functional constraints give ``scan_in`` and ``scan_out`` a budget of 0 ps outside the engine. In shift mode every port but AXI4-Lite takes 3,000 ps of the 10 ns period outside the engine.
+The scan ports stand with the clocks, resets and ``test_mode`` on the north edge at the centre line, on M7. In functional mode the tester holds them still, so the functional constraints give ``scan_in`` and ``scan_out`` a budget of 0 ps outside the engine. In shift mode every port but AXI4-Lite takes 3,000 ps of the 10 ns period outside the engine. The shift mode leaves ``scan_en`` free, so that its budget is timed into every scan flip-flop and clock gate, at the shift edges and at the capture edge alike. The functional mode holds it at 0 but gives it the same 0 ps hold budget, and the flow puts delay cells before each of its ends that misses hold with the case lifted, after the tree and again on the routed wires.
 
 Floorplan
 ---------
