@@ -866,10 +866,10 @@ At 8 lanes, run 7 counts 322,657 cells as placed over both levels, 0.8% over 320
      - 386,316 (run 1)
    * - both levels, as placed, 8 lanes
      - about 322,000, from run 1
-     - 323,574 (run 6), 322,657 (run 7), 324,530 (run 12)
+     - 323,574 (run 6), 322,657 (run 7), 324,530 (run 12), 325,747 (run 13)
    * - both levels, final layouts, 8 lanes
      -
-     - 346,155 (run 6), 343,000 (run 7, 53,408 + 8 x 36,199), 342,330 (run 12, 50,778 + 8 x 36,444)
+     - 346,155 (run 6), 343,000 (run 7, 53,408 + 8 x 36,199), 342,330 (run 12, 50,778 + 8 x 36,444), 346,053 (run 13, 51,613 + 8 x 36,805)
 
 Sign-off names
 --------------

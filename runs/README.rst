@@ -3,7 +3,7 @@ Runs
 
 Each row is one layout run that decided something. WNS and TNS are setup slack at SS with 5% OCV, 10% on the SRAM view and 19 ps uncertainty, read in a fresh session from the saved database. Hold is at FF once a clock tree exists. Overflow is global-route overflow, DRC the router's violation count. Area is standard-cell area (macros apart). A record of each run is in the file named in the last column.
 
-The RTL was frozen at commit ``9aee572``, and runs 2 to 4 were built from it. Runs 5 and 6 are built from commit ``a62009c``'s RTL and runs 7 to 12 from that of commit ``5811466``; the README's RTL freeze section gives the changes.
+The RTL was frozen at commit ``9aee572``, and runs 2 to 4 were built from it. Runs 5 and 6 are built from commit ``a62009c``'s RTL runs 7 to 12 from that of commit ``5811466`` and run 13 from that of commit ``417dbe4``; the README's RTL freeze section gives the changes.
 
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run, written by ``signoff run ... --record``; sign-off's ``record`` check holds later runs to them.
 
@@ -298,3 +298,27 @@ The RTL was frozen at commit ``9aee572``, and runs 2 to 4 were built from it. Ru
      - 50,778
      - 7,376
      - ``r009_release.rst``
+   * - 13
+     - bbf67ef
+     - rob_bank
+     - GDS, whole sign-off (PASS)
+     - +16.9
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 36,805
+     - 6,961
+     - ``r010_release.rst``
+   * - 13
+     - bbf67ef
+     - rob_engine
+     - GDS, whole sign-off (PASS)
+     - +19.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 51,613
+     - 7,460
+     - ``r010_release.rst``
