@@ -54,6 +54,8 @@ The worst ends of each level are elsewhere: the bank's hold at FF is +10.7 ps on
 
 The flat setup end at SS is ``ing_data[852]`` into ``u_ingress.g_port[3].data_q[84]``.
 
+A clean clone of commit ``46771bd``, which adds documents and records to release 1.3, passed the CI script (``make test``) in 1,960 s, after run 13 had ended.
+
 The banks' mean clock arrival after the tree moved from 238 to 254 ps at SS with the new bank netlist, and the engine's tree followed to 471 ps (440 ps in release 1.2). Banks 1, 3, 5 and 7 share their clock drivers with other loads, so the alignment step cannot size them, and banks 3 and 7 stand 33 ps after the engine's mean at SS. Flat timing counts port budgets from the mean over both levels, about 15 ps after the engine's own, so the ingress inputs, balanced to 19 ps of setup in the engine, keep 3.4 ps in flat timing. No change for it has been tried yet.
 
 .. list-table::
