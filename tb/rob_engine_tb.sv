@@ -29,6 +29,16 @@ module rob_engine_tb;
   localparam int     RATE_WARMUP = 400;
   localparam int     RATE_WINDOW = 2000;
   localparam real    RATE_GOAL = 99.0;
+
+  // Sprayed workload: contributors release batches of 1 to 4 consecutive sequences, at most two a
+  // cycle, while the newest lies below B + SPRAY_AHEAD, and put every beat on a random port. Each
+  // seed starts from an empty engine, warms up until egress is SPRAY_WARMUP sequences on and then
+  // counts accepted beats over SPRAY_WINDOW cycles. +spray_seeds=K and +spray_seed=S run seeds S to
+  // S+K-1 instead of 1 to SPRAY_SEEDS.
+  localparam int     SPRAY_SEEDS = 4;
+  localparam int     SPRAY_AHEAD = 62;
+  localparam int     SPRAY_WARMUP = 80;
+  localparam int     SPRAY_WINDOW = 20000;
   localparam int     DRAIN_SLACK = 4;
   localparam int     PAUSE_RESULTS = 32;
   localparam int unsigned SEQUENCE_HALF = 1 << (SEQUENCE_BITS - 1);
@@ -208,6 +218,8 @@ module rob_engine_tb;
   int              shuffle_percent;
   bit              generator_stop;
   int              generators_running;
+  int unsigned     spray_next;
+  longint          run_cycle_limit;
   bit              skip_slot [int];
   bit              withheld_slot [int];
 
@@ -615,8 +627,8 @@ module rob_engine_tb;
   initial begin
     forever begin
       @(posedge clk_core);
-      if (scoreboard.cycle > RUN_CYCLE_LIMIT) begin
-        fail($sformatf("watchdog: run exceeded %0d cycles", RUN_CYCLE_LIMIT));
+      if (scoreboard.cycle > run_cycle_limit) begin
+        fail($sformatf("watchdog: run exceeded %0d cycles", run_cycle_limit));
         $display("BENCH FAIL");
         $finish;
       end
@@ -628,7 +640,122 @@ module rob_engine_tb;
     end
   end
 
-  // Sustained line rate, measured after a warm-up
+  // Release one batch of consecutive sequences: every beat on a port drawn at random, the batch's
+  // beats queued in random order
+  task automatic spray_batch(input int unsigned first, input int count, input int group_size);
+    beat_t beats [$];
+    beat_t item;
+    int    pick;
+    for (int i = 0; i < count; i++) begin
+      for (int c = 0; c < group_size; c++) begin
+        for (int k = 0; k < BEATS_PER_PACKET; k++) begin
+          item.salt = current_salt;
+          item.mode = data_mode[1:0];
+          item.corrupt = 1'b0;
+          item.desc = make_desc(seq_add(first, i), c, k);
+          beats.push_back(item);
+        end
+      end
+    end
+    for (int i = beats.size() - 1; i > 0; i--) begin
+      pick = random_below(i + 1);
+      item = beats[i];
+      beats[i] = beats[pick];
+      beats[pick] = item;
+    end
+    foreach (beats[i]) begin
+      sender.push_beat(random_below(PORTS), beats[i]);
+    end
+  endtask
+
+  // Release batches of 1 to 4 sequences from first on, at most two a cycle, each once its newest
+  // sequence lies below B + SPRAY_AHEAD; spray_next is the first sequence not yet released
+  task automatic spray_sequences(input int unsigned first, input int group_size);
+    int size;
+    int released;
+    generators_running++;
+    spray_next = first;
+    size = 1 + random_below(4);
+    while (!generator_stop) begin
+      released = 0;
+      while (released < 2 && seq_distance(scoreboard.next_seq, seq_add(spray_next, size - 1)) < SPRAY_AHEAD) begin
+        spray_batch(spray_next, size, group_size);
+        spray_next = seq_add(spray_next, size);
+        size = 1 + random_below(4);
+        released++;
+      end
+      @(posedge clk_core);
+    end
+    generators_running--;
+  endtask
+
+  // Egress has passed SPRAY_WARMUP sequences from first on
+  function automatic bit spray_warm(input int unsigned first);
+    return seq_distance(first, scoreboard.next_seq) >= SPRAY_WARMUP
+        && seq_distance(first, scoreboard.next_seq) < SEQUENCE_HALF;
+  endfunction
+
+  // Sustained line rate under sprayed traffic, on SPRAY_SEEDS seeds in turn; each seed's window
+  // starts from an empty engine, and the figure is the lowest rate of the seeds
+  task automatic run_spray_workload(input int group_size, input int unsigned base);
+    int unsigned first;
+    longint      started;
+    real         rate;
+    real         lowest;
+    real         egress_rate;
+    longint      egress_before;
+    int          seeds;
+    int          first_seed;
+    seeds = SPRAY_SEEDS;
+    first_seed = 1;
+    void'($value$plusargs("spray_seeds=%d", seeds));
+    void'($value$plusargs("spray_seed=%d", first_seed));
+    run_cycle_limit = RUN_CYCLE_LIMIT + seeds * (SPRAY_WINDOW + 5000);
+    start_engine(group_size, base, 1024);
+    replication.random_return = 1'b1;
+    first = base;
+    lowest = 100.0;
+    for (int seed = first_seed; seed < first_seed + seeds; seed++) begin
+      random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 32);
+      replication.random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
+      fork
+        spray_sequences(first, group_size);
+      join_none
+      started = scoreboard.cycle;
+      while (!spray_warm(first) && scoreboard.cycle < started + 10000 && error_count < ERROR_STOP) begin
+        @(posedge clk_core);
+      end
+      if (!spray_warm(first)) begin
+        fail($sformatf("seed %0d: egress reached sequence %0d, %0d after the first, within 10000 cycles", seed,
+                       scoreboard.next_seq, seq_distance(first, scoreboard.next_seq)));
+      end
+      sender.start_measure();
+      egress_before = scoreboard.egress_beats;
+      wait_cycles(SPRAY_WINDOW);
+      sender.stop_measure();
+      rate = 100.0 * real'(sender.measured_beats) / real'(PORTS * sender.measured_cycles);
+      egress_rate = 100.0 * real'(scoreboard.egress_beats - egress_before) / real'(sender.measured_cycles);
+      $display("[%s] seed %0d: ingress %0.2f%% of %0d beats a cycle, egress %0.2f%% of one, over %0d cycles from cycle %0d",
+               test_name, seed, rate, PORTS, egress_rate, sender.measured_cycles, scoreboard.cycle - sender.measured_cycles);
+      if (rate < RATE_GOAL) begin
+        fail($sformatf("seed %0d: ingress rate %0.2f%% below %0.0f%%", seed, rate, RATE_GOAL));
+      end
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+      stop_generators();
+      first = spray_next;
+      wait_results(first, 4000);
+    end
+    replication.random_return = 1'b0;
+    $display("FIGURE ingress_rate_pct %0.2f", lowest);
+    if (group_size == PORTS) begin
+      fairness_probe(first);
+    end
+    check_counters();
+  endtask
+
+  // Sustained line rate with packets dealt over the ports in turn, measured after a warm-up
   task automatic run_workload(input int group_size, input int unsigned base);
     int     count;
     int     warmup;
@@ -657,9 +784,6 @@ module rob_engine_tb;
       fail($sformatf("ingress rate %0.2f%% below %0.0f%%", rate, RATE_GOAL));
     end
     wait_results(seq_add(base, count), 40 * count);
-    if (group_size == PORTS) begin
-      fairness_probe(seq_add(base, count));
-    end
     check_counters();
   endtask
 
@@ -2616,6 +2740,7 @@ module rob_engine_tb;
     shuffle_percent = 25;
     generator_stop = 1'b0;
     generators_running = 0;
+    run_cycle_limit = RUN_CYCLE_LIMIT;
     seen_diverged = 1'b0;
     rtx_ready_mode = READY_ALWAYS;
     agent_delay = 16;
@@ -2671,7 +2796,7 @@ module rob_engine_tb;
     $display("[%s] cycle %0d: out of reset, clock period %0.3f ns", test_name, scoreboard.cycle, period_ns);
 
     case (test_name)
-      "workload":         run_workload(4, 32'h0000_0100);
+      "workload":         run_spray_workload(4, 32'h0000_0100);
       "n8":               run_workload(8, 32'h00AB_CDE5);
       "onebank":          run_onebank();
       "loss":             run_loss();

@@ -22,6 +22,9 @@ module rob_tb_replication
   // longest that the interface allows, and with the engine's own twelve cycles it takes all sixteen
   // entries to send one beat per cycle.
   int     return_delay;
+  // draw each entry's delay from 1 to return_delay instead, from a state that the test seeds
+  bit              random_return;
+  longint unsigned random_state;
 
   // withhold credits from free entries, and grant single ones on request while withheld
   bit     hold;
@@ -36,6 +39,8 @@ module rob_tb_replication
     egr_credit = 1'b0;
     cycle = 0;
     return_delay = 4;
+    random_return = 1'b0;
+    random_state = 64'h9E37_79B9_7F4A_7C15;
     stray_credits = 0;
     credits_granted = 0;
     hold = 1'b0;
@@ -55,6 +60,16 @@ module rob_tb_replication
     return total;
   endfunction
 
+  function automatic int next_delay();
+    if (!random_return) begin
+      return return_delay;
+    end
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return 1 + int'((random_state[31:0] ^ random_state[63:32]) % return_delay);
+  endfunction
+
   always @(posedge clk_core) begin
     bit link;
     bit granted;
@@ -68,7 +83,7 @@ module rob_tb_replication
       for (int e = 0; e < ENTRIES; e++) begin
         if (!placed && entry_state[e] == ENTRY_CREDITED) begin
           entry_state[e] = ENTRY_OCCUPIED;
-          entry_release[e] = cycle - 1 + longint'(return_delay);
+          entry_release[e] = cycle - 1 + longint'(next_delay());
           placed = 1'b1;
         end
       end
