@@ -114,7 +114,7 @@ if {$level eq "rob_bank"} {
   set_io_pin_constraint -pin_names [get_ports {wr_*}] -region [format "top:0-%.2f" $third]
   set_io_pin_constraint -pin_names [get_ports {pull result_ready rd_*}] \
     -region [format "top:%.2f-%.2f" [expr {2 * $third}] $die_width]
-  set_io_pin_constraint -pin_names [get_ports -quiet {rst_n bank_id* cfg_* seen_seq* timer_tick hole_* drop scan_* test_mode}] \
+  set_io_pin_constraint -pin_names [get_ports -quiet {rst_n bank_id* cfg_* seen_seq* timer_tick hole_* drop next_incomplete scan_* test_mode}] \
     -region [format "top:%.2f-%.2f" $third [expr {2 * $third}]]
   place_pins -hor_layers M4 -ver_layers $pin_layer -exclude left:* -exclude right:* -exclude bottom:*
 }

@@ -6,6 +6,9 @@ module rob_alloc
   input  logic                                rst_n,
   input  logic                                link_up,
 
+  // banks whose next sequence in reduce order is incomplete, a few cycles late
+  input  logic [BANKS-1:0]                    waiting,
+
   // request counts from the ingress request register
   input  logic [PORTS*BANKS*REQUEST_BITS-1:0] request,
 
@@ -54,6 +57,7 @@ module rob_alloc
   logic [BANKS-1:0]        eligible   [PORTS];
   logic [BANKS-1:0]        pick       [PORTS];
   logic [BANKS-1:0]        early_taken;
+  logic [BANKS-1:0]        waiting_q;
   logic [BANKS-1:0]        port_grant [PORTS];
   logic                    reset_n;
 
@@ -77,6 +81,12 @@ module rob_alloc
       seen = seen | pool[b];
     end
     return result;
+  endfunction
+
+  // the candidates among the favoured banks, else all candidates
+  function automatic logic [BANKS-1:0] favour(input logic [BANKS-1:0] candidates,
+                                              input logic [BANKS-1:0] favoured);
+    return ((candidates & favoured) != '0) ? (candidates & favoured) : candidates;
   endfunction
 
   // banks above a one-hot bank
@@ -172,18 +182,26 @@ module rob_alloc
     end
   end
 
+  // Slots 1 to 3 favour the banks whose next sequence in reduce order is incomplete. With eight
+  // lanes at N = 4 the lanes run at the arrival rate, so a cycle in which a bank's lanes wait for
+  // that sequence is lost for good. Slot 0 keeps its port's own priority, which bounds every
+  // pair's wait.
+  always_ff @(posedge clk_core) begin
+    waiting_q <= waiting;
+  end
+
   // match slots 0 and 1 of this matching
   always_comb begin
     pick[0] = round_robin(eligible[0], port_mask[0]);
-    pick[1] = round_robin(eligible[1] & ~pick[0], bank_mask[1]);
+    pick[1] = round_robin(favour(eligible[1] & ~pick[0], waiting_q), bank_mask[1]);
   end
 
   // match slots 2 and 3 of the previous matching to the banks left over
   assign early_taken = early_pick[0] | early_pick[1];
 
   always_comb begin
-    pick[2] = round_robin(eligible[2] & ~early_taken, bank_mask[2]);
-    pick[3] = round_robin(eligible[3] & ~early_taken & ~pick[2], bank_mask[3]);
+    pick[2] = round_robin(favour(eligible[2] & ~early_taken, waiting_q), bank_mask[2]);
+    pick[3] = round_robin(favour(eligible[3] & ~early_taken & ~pick[2], waiting_q), bank_mask[3]);
   end
 
   // return slots of the previous matching to port order

@@ -36,6 +36,9 @@ module rob_bank
   // dropped beat count
   output logic                     drop,
 
+  // the next sequence in reduce order is still incomplete
+  output logic                     next_incomplete,
+
   // scan
   input  logic                     scan_en,
   input  logic                     test_mode,
@@ -94,7 +97,8 @@ module rob_bank
     .clear_row      (clear_row),
     .next_valid     (next_valid),
     .next_row       (next_row),
-    .take           (take)
+    .take           (take),
+    .next_incomplete (next_incomplete)
   );
 
   // Input register, window check, masks and SRAM write

@@ -98,6 +98,7 @@ module rob_engine
   logic [BANKS-1:0][SEQUENCE_BITS-1:0]   bank_hole_seq;
   logic [BANKS-1:0][CONTRIBUTORS-1:0]    bank_hole_missing;
   logic [BANKS-1:0]                      bank_drop;
+  logic [BANKS-1:0]                      bank_next_incomplete;
 
   // east end
   logic [BANKS-1:0]                      egress_pull;
@@ -197,11 +198,25 @@ module rob_engine
     .banks_enabled (column_enable[0])
   );
 
+  // Banks whose next sequence in reduce order is incomplete, carried to the allocator at the west
+  // end through registers that the layout spreads along the spine. The flags only order the
+  // allocator's choice, so their age costs no more than a late preference.
+  localparam int WAITING_STAGES = 3;
+  logic [BANKS-1:0] waiting_pipe [WAITING_STAGES];
+
+  always_ff @(posedge clk_core) begin
+    waiting_pipe[0] <= bank_next_incomplete;
+    for (int i = 1; i < WAITING_STAGES; i++) begin
+      waiting_pipe[i] <= waiting_pipe[i-1];
+    end
+  end
+
   // credit allocator
   rob_alloc u_alloc (
     .clk_core (clk_core),
     .rst_n    (core_rst_n),
     .link_up  (ing_link_up),
+    .waiting  (waiting_pipe[WAITING_STAGES-1]),
     .request  (request),
     .grant    (grant),
     .select   (select)
@@ -328,6 +343,7 @@ module rob_engine
     .hole_seq       (bank_hole_seq[0]),
     .hole_missing   (bank_hole_missing[0]),
     .drop           (bank_drop[0]),
+    .next_incomplete (bank_next_incomplete[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[3:0]),
@@ -356,6 +372,7 @@ module rob_engine
     .hole_seq       (bank_hole_seq[1]),
     .hole_missing   (bank_hole_missing[1]),
     .drop           (bank_drop[1]),
+    .next_incomplete (bank_next_incomplete[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[7:4]),
@@ -384,6 +401,7 @@ module rob_engine
     .hole_seq       (bank_hole_seq[2]),
     .hole_missing   (bank_hole_missing[2]),
     .drop           (bank_drop[2]),
+    .next_incomplete (bank_next_incomplete[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[11:8]),
@@ -412,6 +430,7 @@ module rob_engine
     .hole_seq       (bank_hole_seq[3]),
     .hole_missing   (bank_hole_missing[3]),
     .drop           (bank_drop[3]),
+    .next_incomplete (bank_next_incomplete[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[15:12]),
@@ -440,6 +459,7 @@ module rob_engine
     .hole_seq       (bank_hole_seq[4]),
     .hole_missing   (bank_hole_missing[4]),
     .drop           (bank_drop[4]),
+    .next_incomplete (bank_next_incomplete[4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[19:16]),
@@ -468,6 +488,7 @@ module rob_engine
     .hole_seq       (bank_hole_seq[5]),
     .hole_missing   (bank_hole_missing[5]),
     .drop           (bank_drop[5]),
+    .next_incomplete (bank_next_incomplete[5]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[23:20]),
@@ -496,6 +517,7 @@ module rob_engine
     .hole_seq       (bank_hole_seq[6]),
     .hole_missing   (bank_hole_missing[6]),
     .drop           (bank_drop[6]),
+    .next_incomplete (bank_next_incomplete[6]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[27:24]),
@@ -524,6 +546,7 @@ module rob_engine
     .hole_seq       (bank_hole_seq[7]),
     .hole_missing   (bank_hole_missing[7]),
     .drop           (bank_drop[7]),
+    .next_incomplete (bank_next_incomplete[7]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[31:28]),

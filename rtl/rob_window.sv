@@ -39,7 +39,10 @@ module rob_window
   // reduce order
   output logic                          next_valid,
   output logic [2:0]                    next_row,
-  input  logic                          take
+  input  logic                          take,
+
+  // the next row in reduce order is in the window and still incomplete (registered)
+  output logic                          next_incomplete
 );
 
   localparam int UPPER_BITS = SEQUENCE_BITS - 6;
@@ -178,6 +181,16 @@ module rob_window
         reduce_row <= reduce_row + 1'b1;
       end
       reduce_count <= reduce_count + take - free;
+    end
+  end
+
+  // The lanes take this row next, so its missing beats are the ones that the engine's allocator
+  // favours.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      next_incomplete <= 1'b0;
+    end else begin
+      next_incomplete <= open && reduce_count != 4'd8 && !row_complete[reduce_row];
     end
   end
 

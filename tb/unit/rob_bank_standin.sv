@@ -24,6 +24,7 @@ module rob_bank
   output logic [SEQUENCE_BITS-1:0] hole_seq,
   output logic [CONTRIBUTORS-1:0]  hole_missing,
   output logic                     drop,
+  output logic                     next_incomplete,
   input  logic                     scan_en,
   input  logic                     test_mode,
   input  logic [BANK_CHAINS-1:0]   scan_in,
@@ -57,6 +58,9 @@ module rob_bank
   logic [SEQUENCE_BITS+CONTRIBUTORS-1:0] holes[$];
 
   assign scan_out = '0;
+
+  // the allocator's preference is not modelled here
+  assign next_incomplete = 1'b0;
 
   function automatic int beats_held(input logic [SEQUENCE_BITS-1:0] q, input int contributor);
     int count = 0;

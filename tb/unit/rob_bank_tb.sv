@@ -29,6 +29,7 @@ module rob_bank_tb;
   logic [SEQUENCE_BITS-1:0]   hole_seq;
   logic [CONTRIBUTORS-1:0]    hole_missing;
   logic                       drop;
+  logic                       next_incomplete;
   logic [BANK_CHAINS-1:0]     scan_out;
 
   always #(PERIOD / 2) clk_core = ~clk_core;
@@ -55,6 +56,7 @@ module rob_bank_tb;
     .hole_seq       (hole_seq),
     .hole_missing   (hole_missing),
     .drop           (drop),
+    .next_incomplete (next_incomplete),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
     .scan_in        ('0),
@@ -366,10 +368,12 @@ module rob_bank_tb;
     while (hole_pull_cycles.size() != 0 && hole_pull_cycles[0] <= cycle - 2) begin
       void'(hole_pull_cycles.pop_front());
     end
-    if (rst_n === 1'b1 && cycle > 8 && (result_ready === 1'bx || rd_valid === 1'bx || hole_valid === 1'bx || drop === 1'bx)) begin
+    if (rst_n === 1'b1 && cycle > 8 && (result_ready === 1'bx || rd_valid === 1'bx || hole_valid === 1'bx || drop === 1'bx
+                                          || next_incomplete === 1'bx)) begin
       unknown_outputs++;
     end
-    if (rst_n === 1'b0 && (result_ready !== 1'b0 || rd_valid !== 1'b0 || hole_valid !== 1'b0 || drop !== 1'b0)) begin
+    if (rst_n === 1'b0 && (result_ready !== 1'b0 || rd_valid !== 1'b0 || hole_valid !== 1'b0 || drop !== 1'b0
+                           || next_incomplete !== 1'b0)) begin
       stray_outputs++;
     end
 
@@ -521,8 +525,10 @@ module rob_bank_tb;
     int results_before;
 
     reset_bank();
+    check(next_incomplete === 1'b0, "N=4: no sequence waits while the window is closed");
     open_window(3'd3, 4, 28'd1000, 0);
     base = model_base;
+    check(next_incomplete === 1'b1, "N=4: the first sequence is incomplete before any beat");
 
     // Write four sequences in scrambled order with stray beats
     for (int s = 0; s < 4; s++) begin
@@ -542,6 +548,7 @@ module rob_bank_tb;
     wait_stream(2000);
     wait_cycles(300);
     check(result_ready === 1'b1, "N=4: a result is ready before any pull");
+    check(next_incomplete === 1'b0, "N=4: the next sequence to reduce is complete while results wait");
     check_drops("N=4 scrambled write");
 
     results_before = results_checked;
