@@ -669,13 +669,15 @@ module rob_engine_tb;
   endtask
 
   // Release batches of 1 to 4 sequences from first on, at most two a cycle, each once its newest
-  // sequence lies below B + SPRAY_AHEAD; spray_next is the first sequence not yet released
+  // sequence lies below B + SPRAY_AHEAD; spray_next is the first sequence not yet released. Batches
+  // are released between edges, so that every simulator orders them alike against the sender.
   task automatic spray_sequences(input int unsigned first, input int group_size);
     int size;
     int released;
     generators_running++;
     spray_next = first;
     size = 1 + random_below(4);
+    @(negedge clk_core);
     while (!generator_stop) begin
       released = 0;
       while (released < 2 && seq_distance(scoreboard.next_seq, seq_add(spray_next, size - 1)) < SPRAY_AHEAD) begin
@@ -684,7 +686,7 @@ module rob_engine_tb;
         size = 1 + random_below(4);
         released++;
       end
-      @(posedge clk_core);
+      @(negedge clk_core);
     end
     generators_running--;
   endtask
