@@ -177,7 +177,7 @@ The last column names the testbench run or layout run that covers the case. Its 
    * - 33
      - The allocator of item 23, read against the specification by a reviewer who had no part in it. With every count at 7, port 0 asking for banks 0, 2, 6 and 7, port 1 for 0 and 4, port 2 for 2 and 5 and port 3 for 3 and 5, all four ports could take a credit in every cycle. Port 3's own priority takes bank 5 in slot 0, port 0 takes bank 2 in slot 1, and port 2 finds both of its banks taken in slot 3 once in every 8 cycles, so the ports reach 96.7% where the previous allocator reached 99.8%. Over 300 random fixed request sets the mean rate is unchanged (98.05% against 98.04%), but 80 sets fall below 99% against 61.
      - low
-     - None. The specification's rate is that of the sustained workload, which reaches 99.59%, and the wait bound holds. Turning each port's priority one bank a turn whatever it takes kept the bound, but still left 69 of the 300 sets below 99%.
+     - None. The specification's rate is that of the sustained workload, which reaches 99.76% on sprayed traffic (item 38, run 14), and the wait bound holds. The sets were not run again after item 38. Turning each port's priority one bank a turn whatever it takes kept the bound, but still left 69 of the 300 sets below 99%.
      - the reviewer's own runs of the allocator alone; no testbench run has fixed request sets
    * - 34
      - The same reading. A pair whose count is 1 in cycle ``t``, with a core reset that takes effect at ``t+10``, gets no credit by ``t+37``, which the wait rule as written forbids. The testbench drops its waits when the link falls.
@@ -199,3 +199,8 @@ The last column names the testbench run or layout run that covers the case. Its 
      - low
      - Global placement keeps the synchronizer in the north-east strip with the AXI4-Lite port registers.
      - run 7, sign-off ``clocks``
+   * - 38
+     - Contributors at N = 4 release batches of 1 to 4 consecutive sequences while the newest lies below ``B + 62`` and put every beat on a port drawn at random, and the replication stage frees each entry 1 to 4 cycles after its beat. With eight lanes the lanes and egress run at exactly the arrival rate, so a cycle in which a bank's lanes wait for an incomplete sequence is lost for good. The allocator chose among requesting pairs by round robin alone, so a bank whose ports held a deeper backlog got no more credits than the others, and its next sequence completed after its lanes were free. The accepted ingress over 20,000 cycles after a warm-up of 80 sequences stayed below 99% on 14 of 42 seeds, 98.55% at worst (scratch runs outside the repository).
+     - medium
+     - Each bank raises ``next_incomplete`` while the next sequence in its reduce order is in the window and incomplete, and the allocator's three choices after the first go to such banks first. The first choice keeps its port's own priority, so the wait bound of item 23 stands. In the same scratch runs every seed reaches 99.55% or more at ingress and 100% at egress. The RTL changed after the freeze for this item.
+     - ``workload`` (four seeds of such traffic, 20,000 cycles each, each seed at 99% or more), the bank's unit bench (``next_incomplete`` after opening the window and while results wait), run 14

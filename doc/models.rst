@@ -72,7 +72,7 @@ The model leaves out:
 Bank pipeline model
 -------------------
 
-``model/murphi/rob_bank_pipe.m`` is one bank at its pins with two rows, two contributors and packets of two beats in two SRAM pairs. Each rule firing is one clock edge. The engine side may present one beat per cycle for any contributor, beat and sequence from the oldest row to the first beyond the window, may pull a result, and may pull a hole report. The model holds these tables and registers:
+``model/murphi/rob_bank_pipe.m`` is one bank at its pins with two rows, two contributors and packets of two beats in two SRAM pairs. Each rule firing is one clock edge. The engine side may present one beat per cycle for any contributor, beat and sequence from the oldest row to the first beyond the window, may pull a result, and may pull a hole report. The model leaves out ``next_incomplete``, which only orders the engine's allocator. The model holds these tables and registers:
 
 .. list-table::
    :header-rows: 1

@@ -96,7 +96,7 @@ The ``fakeram_256x128`` Liberty is a typical-only view (218 ps clock to output, 
 Ingress and crossbar
 --------------------
 
-The ingress credits are issued per bank and bound to one cycle. Each port reports on ``ing_req`` how many beats it holds for each bank beyond the credits it has received. The interface defines the cycle in which a credit leaves that count, and the allocator subtracts exactly the credits that the report cannot show yet. In every cycle it issues at most one credit per port and at most one per bank, round robin. The port whose turn has the first choice moves its own bank priority past each bank it takes, which bounds every pair's wait as the interface states. The port presents the beat exactly two cycles after the credit. No two beats therefore target one bank in one cycle, the crossbar holds no buffers and every accepted beat takes the same pipeline. The allocator and the credit check sit at the west end of the spine, beside the ingress port registers whose request, credit and beat registers they use.
+The ingress credits are issued per bank and bound to one cycle. Each port reports on ``ing_req`` how many beats it holds for each bank beyond the credits it has received. The interface defines the cycle in which a credit leaves that count, and the allocator subtracts exactly the credits that the report cannot show yet. In every cycle it issues at most one credit per port and at most one per bank, round robin. The port whose turn has the first choice moves its own bank priority past each bank it takes, which bounds every pair's wait as the interface states. The other three choices go first to the banks whose next sequence in reduce order is still incomplete, round robin among them. With eight lanes at N = 4 the lanes run at exactly the arrival rate, so a cycle in which a bank's lanes wait for that sequence is lost for good. Each bank raises ``next_incomplete`` for it, and the engine carries the eight flags to the allocator through three registers that the layout spreads along the spine. The flags only order the choice, so their age costs nothing but a late preference. The port presents the beat exactly two cycles after the credit. No two beats therefore target one bank in one cycle, the crossbar holds no buffers and every accepted beat takes the same pipeline. The allocator and the credit check sit at the west end of the spine, beside the ingress port registers whose request, credit and beat registers they use.
 
 The crossbar is spread along the spine, so that only one copy of the ingress bus (4 x 297 wires) passes any cut. The banks stand in four columns of two, a north bank over a south bank (B0 over B4, B1 over B5, and so on). The two west columns steer the passing bus into a stage register of each bank beside the column, and that register loads the bank's crossbar output register next to its write pins. For the two east columns, one repeater registers the whole bus ahead of column 2, and each east bank steers the repeated bus into its output register, beside its pins in column 2 and at the spine centre in column 3. The select of each bank travels with the bus one cycle ahead of the beat, and each slice keeps four copies of its select register, because one register cannot drive all 296 multiplexer inputs within the cycle. The sequence tracker that keeps ``SEEN_SEQ`` sits at the spine centre and reads the repeated descriptors.
 
@@ -283,6 +283,10 @@ Every bank is the same hardened partition, ``rob_bank``, instantiated eight time
      - 1
      - out
      - One-cycle pulse for each beat that the window rules drop
+   * - ``next_incomplete``
+     - 1
+     - out
+     - The next sequence in reduce order is in the window and still incomplete (registered)
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 1, 1, 4, 4
      - in, in, in, out
@@ -794,7 +798,7 @@ Derating the clock to output as well leaves 426 ps. A long spine leg is repeated
      - 200 to 250 ps
      - 180 to 230 ps
    * - allocator
-     - request counts less credits in flight, round robin for each bank and each port, at the west end
+     - request counts less credits in flight, round robin for each bank and each port, banks with an incomplete next sequence first in three of the four choices, at the west end
      - 300 ps
      - 130 ps
    * - spine legs
@@ -866,10 +870,10 @@ At 8 lanes, run 7 counts 322,657 cells as placed over both levels, 0.8% over 320
      - 386,316 (run 1)
    * - both levels, as placed, 8 lanes
      - about 322,000, from run 1
-     - 323,574 (run 6), 322,657 (run 7), 324,530 (run 12), 325,747 (run 13)
+     - 323,574 (run 6), 322,657 (run 7), 324,530 (run 12), 325,747 (run 13), 327,374 (run 14)
    * - both levels, final layouts, 8 lanes
      -
-     - 346,155 (run 6), 343,000 (run 7, 53,408 + 8 x 36,199), 342,330 (run 12, 50,778 + 8 x 36,444), 346,053 (run 13, 51,613 + 8 x 36,805)
+     - 346,155 (run 6), 343,000 (run 7, 53,408 + 8 x 36,199), 342,330 (run 12, 50,778 + 8 x 36,444), 346,053 (run 13, 51,613 + 8 x 36,805), 347,041 (run 14, 51,513 + 8 x 36,941)
 
 Sign-off names
 --------------
@@ -890,6 +894,6 @@ Sign-off names
    * - port prefixes
      - ``ing_``, ``egr_``, ``rtx_``, ``s_axil_``, ``scan_``
    * - workload figure
-     - ``FIGURE ingress_rate_pct``, accepted ingress beats as a share of four per cycle, at least 99
+     - ``FIGURE ingress_rate_pct``, accepted ingress beats as a share of four per cycle, at least 99, the lowest of the ``workload`` run's seeds
 
 The project's own scripts measure what sign-off does not: utilization, channel widths, the keep-out, the SLVT share (at most 28% of cells), pin sides, bank orientation, scan chains, the fixed latencies, port register skew, insertion delay, the cells as placed over both levels and flat timing across both levels.
