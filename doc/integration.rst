@@ -25,7 +25,7 @@ The two clocks are timed as one synchronous pair, and the engine has no synchron
 
 Both clock pins are on M7 at the middle of the north edge, above B2, and their wires cross that bank to the root of the engine's tree in the spine. Drive each pin from a clock buffer at least as strong as ``BUFx8_ASAP7_75t_R``, which the engine's timing assumes.
 
-The engine's tree balances its port registers to one mean arrival. It also sizes the clock driver of each bank until the bank's registers come as near the same mean as a driver can bring them. ``clk_axil`` has a tree of its own, delayed at its root by a chain of buffers, spread from the pin to the root, until its registers meet the mean of ``clk_core``. The engine's sign-off in run 13 found the port registers within 20.8 ps of their mean at every corner, and a worst clock-pin slew of 45.5 ps at TT against a limit of 60 ps.
+The engine's tree balances its port registers to one mean arrival. It also sizes the clock driver of each bank until the bank's registers come as near the same mean as a driver can bring them. ``clk_axil`` has a tree of its own, delayed at its root by a chain of buffers, spread from the pin to the root, until its registers meet the mean of ``clk_core``. The engine's sign-off in run 14 found the port registers within 28.6 ps of their mean at every corner (32 ps allowed), and a worst clock-pin slew of 43.1 ps at TT against a limit of 60 ps.
 
 Resets
 ------
@@ -83,7 +83,7 @@ Budgets count from the mean clock arrival at the engine's port registers. The re
 
 In shift mode every port but AXI4-Lite has 3,000 ps of the 10 ns period outside the engine on ``clk_core``, and AXI4-Lite the same on ``clk_axil``. This holds for ``scan_en`` too, at the shift edges and at the capture edge: the tester may change it from 0 to 3,000 ps after the clock's mean arrival.
 
-The engine's sign-off in run 13 met setup by +18.1 ps (``ing_data[57]``) at SS and hold by +9.5 ps (AXI4-Lite input ``s_axil_wdata[17]``, +10.9 ps in the flow) at FF.
+The engine's sign-off in run 14 met setup by +4.9 ps (``rtx_ready``) at SS and hold by +6.9 ps (ingress input ``ing_data[926]``, +11.0 ps in the flow) at FF.
 
 Bank partition budgets
 ----------------------
@@ -118,7 +118,7 @@ The table gives the hand estimates of the design plan at SS. Each side takes hal
 
 In shift mode every bank pin has 3,000 ps of the 10 ns period outside the bank, with 25 ps for hold at the register-fed inputs and 0 ps at the scan inputs and ``scan_en``, which come from the tester through the engine's scan ports in both modes. ``make handoff`` lists these budgets bus by bus in ``rob_bank_budgets.csv`` (see Hand-off views).
 
-The bank's sign-off in run 13 met setup by +14.9 ps at SS and hold by +10.7 ps at FF. Flat timing across both levels checks the budgets on the built layouts. In run 13 it read +3.4 ps of setup and +31.3 ps of hold at SS, and +129.7 ps of setup and +11.0 ps of hold at FF.
+The bank's sign-off in run 14 met setup by +15.3 ps at SS and hold by +10.8 ps at FF. Flat timing across both levels checks the budgets on the built layouts. In run 14 it read +4.8 ps of setup and +31.6 ps of hold at SS, and +127.3 ps of setup and +11.0 ps of hold at FF.
 
 Neighbours
 ----------
@@ -203,14 +203,14 @@ Sign-off takes power from the testbench's sustained workload, in functional mode
      - Power
      - Source
    * - engine with its eight banks
-     - 501.24 mW
-     - engine sign-off, run 13
+     - 556.07 mW
+     - engine sign-off, run 14
    * - each bank
-     - 56.56 mW
-     - bank sign-off, run 13
+     - 62.03 mW
+     - bank sign-off, run 14
    * - engine level alone
-     - about 49 mW
-     - 501.24 mW less 8 x 56.56 mW
+     - about 60 mW
+     - 556.07 mW less 8 x 62.03 mW
 
 The SRAM share comes from the typical-only ``fakeram_256x128`` view. These figures and the IR drops below are therefore estimates.
 
@@ -229,18 +229,18 @@ The specification allows a static drop of 3% per rail from the bumps to every ce
      - Source
    * - engine
      - 2%
-     - 1.48% (10.3 mV at ``u_bank2``)
-     - 1.74% (12.2 mV at ``u_bank2``)
-     - engine sign-off, run 13
+     - 1.62% (11.3 mV at ``u_bank2``)
+     - 1.91% (13.4 mV at ``u_bank2``)
+     - engine sign-off, run 14
    * - bank
      - 1%
-     - 0.73%
-     - 0.78%
-     - bank sign-off, run 13
+     - 0.76%
+     - 0.80%
+     - bank sign-off, run 14
    * - sum
      - 3%
-     - 2.21%
-     - 2.52%
+     - 2.38%
+     - 2.71%
      -
 
 Keep-out
@@ -487,8 +487,8 @@ The read-back does not cover the following:
 Known misses
 ------------
 
-- The input ports hold the engine's thinnest margins: the ingress inputs +3.4 ps of setup at SS in flat timing, and the AXI4-Lite inputs +9.5 ps of hold at FF in sign-off (run 13). A driver weaker than ``BUFx2_ASAP7_75t_R``, or a wire longer than the budgets allow, will fail these paths first.
-- The clock, reset and test pins stand at the middle of the north edge, over bank 2, so their wires cross that bank on M7 for about 170 um before they reach a cell. Drive the scan inputs as the timing assumes, from ``BUFx2_ASAP7_75t_R`` or stronger: sign-off read the worst of these wires at 252.5 ps (``scan_in[24]``'s port buffer ``input14349``) at SS against its limit of 320 ps (run 13).
+- The input ports hold the engine's thinnest margins: ``rtx_ready`` +4.9 ps of setup at SS in sign-off and +4.8 ps in flat timing, and the ingress inputs +6.9 ps of hold at FF in sign-off (run 14). A driver weaker than ``BUFx2_ASAP7_75t_R``, or a wire longer than the budgets allow, will fail these paths first.
+- The clock, reset and test pins stand at the middle of the north edge, over bank 2, so their wires cross that bank on M7 for about 170 um before they reach a cell. Drive the scan inputs as the timing assumes, from ``BUFx2_ASAP7_75t_R`` or stronger: sign-off read the worst of these wires at 250.4 ps (``scan_in[11]``'s port buffer ``input14251``) at SS against its limit of 320 ps (run 14).
 - The cause of the timing model's optimism, up to 8.7 ps of setup at the functional ports and 39 ps at the scan outputs, has not been traced (see Reading the views back).
 - ``fakeram_256x128`` has a typical view only. Every power, IR and timing figure that passes through the SRAMs is an estimate.
 - The bank's 25 ps input hold budget rests on the engine driving every bank input from a spine register. Only flat timing checks it.

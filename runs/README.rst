@@ -3,7 +3,7 @@ Runs
 
 Each row is one layout run that decided something. WNS and TNS are setup slack at SS with 5% OCV, 10% on the SRAM view and 19 ps uncertainty, read in a fresh session from the saved database. Hold is at FF once a clock tree exists. Overflow is global-route overflow, DRC the router's violation count. Area is standard-cell area (macros apart). A record of each run is in the file named in the last column.
 
-The RTL was frozen at commit ``9aee572``, and runs 2 to 4 were built from it. Runs 5 and 6 are built from commit ``a62009c``'s RTL runs 7 to 12 from that of commit ``5811466`` and run 13 from that of commit ``417dbe4``; the README's RTL freeze section gives the changes.
+The RTL was frozen at commit ``9aee572``, and runs 2 to 4 were built from it. Runs 5 and 6 are built from commit ``a62009c``'s RTL runs 7 to 12 from that of commit ``5811466``, run 13 from that of commit ``417dbe4`` and run 14 from that of commit ``3790ada``; the README's RTL freeze section gives the changes.
 
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run, written by ``signoff run ... --record``; sign-off's ``record`` check holds later runs to them.
 
@@ -322,3 +322,27 @@ The RTL was frozen at commit ``9aee572``, and runs 2 to 4 were built from it. Ru
      - 51,613
      - 7,460
      - ``r010_release.rst``
+   * - 14
+     - 67d7041
+     - rob_bank
+     - GDS, whole sign-off (PASS)
+     - +14.4
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 36,941
+     - 6,966
+     - ``r011_release.rst``
+   * - 14
+     - 67d7041
+     - rob_engine
+     - GDS, whole sign-off (PASS)
+     - +11.6
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 51,513
+     - 7,507
+     - ``r011_release.rst``
