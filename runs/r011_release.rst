@@ -103,4 +103,6 @@ The project's own checks all passed: scan shift simulation of the 4 bank chains 
 
 The power and the engine's drop rose with the workload: sign-off takes activity from the whole ``workload`` run, which is now 93,220 cycles, most of them sprayed traffic with egress at one beat a cycle, against 6,822 cycles in run 13. The engine's setup margin fell from +18.1 to +4.9 ps at SS, on ``rtx_ready``, which the flow read at +11.6 ps on the same layout; no layout change was tried for it.
 
+A clean clone of commit ``709acd8``, which adds documents and records to release 1.4, passed the CI script (``make test``) in 1,875 s with an empty ``HOME``, after run 14 had ended.
+
 Not checked for release 1.4: the hand-off views were not read back (``make handoff-check``), the allocator's fixed request sets of review item 33 were not run again, and no run sprays beats at N = 5 to 8.
